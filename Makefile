@@ -22,7 +22,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan pdn place cts route final gds picture views signoff ci check equiv early check-scan check-xprop check-vt check-clock check-ir cases test clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds picture views signoff ci check equiv early check-scan check-xprop check-vt check-clock check-ir cases test probe clean FORCE
 
 all: gds views
 
@@ -215,6 +215,10 @@ cases:
 
 test:
 	python3 -m unittest discover -s model
+
+# reads that meet a queued syndrome update, by SRAM, in the queued and resume runs; outside CI
+probe:
+	python3 tests/probe/probe.py
 
 clean:
 	rm -rf $(BUILD)
