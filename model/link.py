@@ -30,8 +30,8 @@ class Transmission:
         return list(range(1, self.frames - 6))
 
 
-def receive(frames_nibbles, test_patterns=16, sweeps=SWEEPS, newest_first=False, first_period=0):
-    decoder = WindowDecoder(sweeps, newest_first, first_period)
+def receive(frames_nibbles, test_patterns=16, sweeps=SWEEPS, newest_first=False, first_period=0, pause=None):
+    decoder = WindowDecoder(sweeps, newest_first, first_period, pause)
     outputs = {}
     inner_fails = 0
     for nibbles in frames_nibbles:

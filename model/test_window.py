@@ -107,6 +107,22 @@ class ScheduleTest(unittest.TestCase):
             self.assertTrue(decoder.consistent())
         self.assertTrue((decoder.blocks[3] == transmission.blocks[3]).all())
 
+    def test_outer_decoding_paused(self):
+        # paused in period 6 before group 5 joins, on again in period 8: block 5 waits for period 8
+        transmission = link.Transmission(9, 1)
+        decoder = WindowDecoder(first_period=6, pause=(6, 8))
+        for n, block in enumerate(transmission.blocks):
+            received = block.copy()
+            if n == 3:
+                received[17, 90] ^= 1
+            if n == 5:
+                received[40, 12] ^= 1
+            decoder.push(received)
+            self.assertEqual(decoder.stats["fixes"], 0 if n < 6 else 1 if n < 8 else 2)
+            self.assertTrue(decoder.consistent())
+        self.assertTrue((decoder.blocks[3] == transmission.blocks[3]).all())
+        self.assertTrue((decoder.blocks[5] == transmission.blocks[5]).all())
+
     def test_noisy_run_stays_consistent(self):
         transmission = link.Transmission(9, 3)
         decoder = WindowDecoder()

@@ -21,11 +21,13 @@ def crossing(g, r, p):
 
 
 class WindowDecoder:
-    def __init__(self, sweeps=SWEEPS, newest_first=False, first_period=0):
+    def __init__(self, sweeps=SWEEPS, newest_first=False, first_period=0, pause=None):
         self.sweeps = sweeps
         self.newest_first = newest_first
         # CONTROL.OUTER_EN turned on during this period
         self.first_period = first_period
+        # CONTROL.OUTER_EN cleared in period pause[0] before group n-1 joins, and set again in period pause[1]
+        self.pause = pause
         self.period = -1
         self.blocks = {}
         self.groups = {}
@@ -53,11 +55,15 @@ class WindowDecoder:
         # group n-1 joins after the column pass, so it takes only the last sweep
         if n < self.first_period:
             return output
+        paused = self.pause is not None and self.pause[0] <= n < self.pause[1]
+        if paused and n > self.pause[0]:
+            return output
         older = [g for g in range(n - 4, n - 1) if g >= 1]
         if self.newest_first:
             older.reverse()
+        newest = [n - 1] if n - 1 >= 1 and not paused else []
         for sweep in range(self.sweeps):
-            active = older + ([n - 1] if n - 1 >= 1 and sweep == self.sweeps - 1 else [])
+            active = older + (newest if sweep == self.sweeps - 1 else [])
             for g in active:
                 self.sweep_group(g)
         return output
