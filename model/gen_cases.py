@@ -29,6 +29,13 @@ QUEUED_PERIOD = 7
 # decoder 0 reads while their update waits, in the schedule of the frozen RTL
 MIRRORED_COLUMNS = [23, 49, 75, 101, 127, 153, 181, 205]
 MIRRORED_OFFSET = [8, 7, 6, 5, 4, 3, 3, 3]
+# periods of the queued case in which the testbench clears CONTROL.OUTER_EN and sets it again
+QUEUED_PAUSE = (7, 9)
+# triples of block 6, decoded after the pause with decoder 1 two words ahead: lone columns past each
+# first row, transposed triples' first columns, and lone rows past those, in the same schedule
+RESUMED_LONE_OFFSET = [19 + j for j in range(8)]
+RESUMED_MIRRORED_COLUMNS = [23, 49, 75, 101, 128, 153, 183, 205]
+RESUMED_MIRRORED_OFFSET = [6, 5, 4, 3, 2, 2, 1, 3]
 RESUME_SEED = 8
 # period in which the testbench sets CONTROL.OUTER_EN for the resume case
 RESUME_PERIOD = 7
@@ -669,18 +676,14 @@ def full_band(patches, block, generator):
                 patches.inject(block, row, column, True)
 
 
-def build_queued(frames=14, block=4, band_blocks=(6, 8)):
-    # Outer decoding is switched on in period 7, so decoder 0 on group 4 and decoder 1 on group 5
-    # start their sweeps at word 0 in the same cycle. In each triple, rows r and r + 1 hold one
-    # error each in a stall column, and row r + 2 a lone error in column a. Their three results
-    # follow each other, so the stall column's codeword takes two updates in consecutive cycles,
-    # and the update of codeword a waits in the queue of syndrome memory 1 behind the second one.
-    # Column a is where decoder 1 reads in that cycle: 17 cycles of the sweep after row r, and one
-    # more for each earlier triple, whose three updates took a read slot of decoder 1.
-    transmission = link.Transmission(frames, QUEUED_SEED)
-    patches = Patches(transmission)
+def queue_triples(patches, block, lone_offsets, mirrored_columns, mirrored_offsets):
+    # In each triple, rows r and r + 1 hold one error each in a stall column, and row r + 2 a lone
+    # error in column a. Their three results follow each other, so the stall column's codeword takes
+    # two updates in consecutive cycles, and the update of codeword a waits in the queue of the
+    # column group's syndrome memory behind the second one. Column a, at lone_offsets[j] past row r
+    # of triple j, is where the column group's decoder reads in that cycle.
     rows = list(range(10, 200, 26))
-    triples = [(r, r + 17 + j) for j, r in enumerate(rows)]
+    triples = [(r, r + offset) for r, offset in zip(rows, lone_offsets)]
     stall_columns = [PAYLOAD_COLUMNS - len(rows) + j for j in range(len(rows))]
     lone_columns = [a for _, a in triples]
     assert len(set(lone_columns)) == len(rows) and not set(lone_columns) & set(stall_columns)
@@ -698,9 +701,9 @@ def build_queued(frames=14, block=4, band_blocks=(6, 8)):
     assert stall_rows is not None
     assert outer.decode(outer.word_syndrome([ROWS + c for c in stall_columns])) is None
 
-    # the transpose for syndrome memory 0: columns c and c + 1 of each triple hold one error each in
-    # a stall row, which also has errors in four stall columns of its own, and column c + 2 a lone
-    # error in row a, which decoder 0 reads while the update waits
+    # the transpose for the row group's memory: columns c and c + 1 of each triple hold one error
+    # each in a stall row, which also has errors in four stall columns of its own, and column c + 2
+    # a lone error in row a, which the row group's decoder reads while the update waits
     def fails(positions):
         return outer.decode(outer.word_syndrome(positions)) is None
 
@@ -709,12 +712,12 @@ def build_queued(frames=14, block=4, band_blocks=(6, 8)):
     taken_columns = set(lone_columns) | set(stall_columns) | set(mirror_columns)
     taken_rows = set(stall_rows) | {r + i for r in rows for i in range(4)}
     mirrored = []
-    for j, nominal in enumerate(MIRRORED_COLUMNS):
+    for j, nominal in enumerate(mirrored_columns):
         for c in sorted(range(nominal - 4, nominal + 5), key=lambda x: abs(x - nominal)):
             states = [[ROWS + m for m in mirror_columns] + [ROWS + x for x in extra] for size in range(3)
                       for extra in itertools.combinations((c, c + 1), size)]
             if not {c, c + 1, c + 2} & taken_columns and all(fails(state) for state in states):
-                mirrored.append((c, c + MIRRORED_OFFSET[j]))
+                mirrored.append((c, c + mirrored_offsets[j]))
                 break
     assert len(mirrored) == len(rows) and not {a for _, a in mirrored} & taken_rows
     taken_rows |= {a for _, a in mirrored}
@@ -741,6 +744,23 @@ def build_queued(frames=14, block=4, band_blocks=(6, 8)):
             patches.inject(block, h, m, True)
         patches.results += 3
 
+
+def build_queued(frames=14, band_blocks=(8, 10)):
+    # Outer decoding is switched on in period 7, so decoder 0 on group 4 and decoder 1 on group 5
+    # start their sweeps at word 0 in the same cycle, and the triples of block 4 meet the update
+    # queues of syndrome memories 1 and 0. Column r + 17 + j lies one further for each earlier
+    # triple, whose three updates took a read slot of decoder 1.
+    transmission = link.Transmission(frames, QUEUED_SEED)
+    patches = Patches(transmission)
+    queue_triples(patches, 4, [17 + j for j in range(8)], MIRRORED_COLUMNS, MIRRORED_OFFSET)
+
+    # Outer decoding pauses once the triples of block 4 are decoded, before group 6 joins, and resumes
+    # during the transfer of period 9. Decoder 1 then goes on in group 7 in memory 3 from word 1,
+    # where it stopped a cycle after leaving group 5, and decoder 0 starts group 6 in memory 2 at
+    # word 0 a cycle later, so the triples of block 6 meet the queues of memories 3 and 2. No decoder
+    # has read either group before.
+    queue_triples(patches, 6, RESUMED_LONE_OFFSET, RESUMED_MIRRORED_COLUMNS, RESUMED_MIRRORED_OFFSET)
+
     # the bank entries, in blocks whose groups decode only after the triples; a corrupted bank bit
     # depends on the parity of the entry's updates, so it reaches a given group about half the time
     generator = np.random.Generator(np.random.PCG64(np.random.SeedSequence([QUEUED_SEED, 1])))
@@ -749,10 +769,10 @@ def build_queued(frames=14, block=4, band_blocks=(6, 8)):
     return transmission, patches
 
 
-def check_queued(transmission, patches, test_patterns, first_period):
+def check_queued(transmission, patches, test_patterns, first_period, pause=None):
     # three results a triple, one a band row, and the stall bits stay, whatever the decode order
     for sweeps, newest in ((1, False), (2, False), (3, True)):
-        outputs, inner_fails, decoder = link.receive(patches.nibbles, test_patterns, sweeps, newest, first_period)
+        outputs, inner_fails, decoder = link.receive(patches.nibbles, test_patterns, sweeps, newest, first_period, pause)
         assert inner_fails == 0 and decoder.stats["fixes"] == patches.results
         for k, payload in outputs.items():
             wrong = np.argwhere(payload.reshape(ROWS, PAYLOAD_COLUMNS) != transmission.payload[k])
@@ -801,9 +821,9 @@ def inner_outputs(frames_nibbles, test_patterns):
     return outputs, inner_fails
 
 
-def model_outputs(frames_nibbles, test_patterns, outer_enable, first_period=0):
+def model_outputs(frames_nibbles, test_patterns, outer_enable, first_period=0, pause=None):
     if outer_enable:
-        outputs, inner_fails, _ = link.receive(frames_nibbles, test_patterns, first_period=first_period)
+        outputs, inner_fails, _ = link.receive(frames_nibbles, test_patterns, first_period=first_period, pause=pause)
         return outputs, inner_fails
     return inner_outputs(frames_nibbles, test_patterns)
 
@@ -830,10 +850,10 @@ def read_case(folder, name):
     return frames_nibbles, payload, meta
 
 
-def decode_case(folder, name, test_patterns, outer_enable, first_period=0):
+def decode_case(folder, name, test_patterns, outer_enable, first_period=0, pause=None):
     # decode the written files and count payload bits that differ from the expected beats
     frames_nibbles, payload, meta = read_case(folder, name)
-    outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period)
+    outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period, pause)
     assert meta[0] == len(frames_nibbles) and meta[1] == len(outputs) and meta[3] == test_patterns
     assert meta[2] == inner_fails
     assert len(payload) == meta[1] * 912
@@ -844,10 +864,10 @@ def decode_case(folder, name, test_patterns, outer_enable, first_period=0):
 
 
 def generate(folder, name, transmission, frames_nibbles, test_patterns, outer_enable=True, counts=(ANY_COUNT, ANY_COUNT),
-             model_payload=False, first_period=0):
+             model_payload=False, first_period=0, pause=None):
     # the payload file holds the sent payload, or the model's output where the case leaves errors
     # on purpose (outer decoding off, or patterns that no component decoder may fix)
-    outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period)
+    outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period, pause)
     assert sorted(outputs) == transmission.expected_blocks()
     if model_payload:
         expected = outputs
@@ -855,7 +875,7 @@ def generate(folder, name, transmission, frames_nibbles, test_patterns, outer_en
         expected = {k: transmission.payload[k].reshape(-1) for k in outputs}
     meta = [len(frames_nibbles), len(outputs), inner_fails, test_patterns, link.bit_errors(transmission, frames_nibbles)]
     write_case(folder, name, frames_nibbles, expected, meta + list(counts))
-    residual, meta = decode_case(folder, name, test_patterns, outer_enable, first_period)
+    residual, meta = decode_case(folder, name, test_patterns, outer_enable, first_period, pause)
     sizes = sum(os.path.getsize(os.path.join(folder, "%s.%s.hex" % (name, s))) for s in ("llr", "pay", "meta"))
     print("%-14s frames %2d blocks %d inner fails %5d patterns %2d bit errors %6d (%.6f) residual %6d, %d bytes" % (name, meta[0], meta[1], meta[2], meta[3], meta[4], meta[4] / (meta[0] * 551 * 128), residual, sizes))
     return residual
@@ -901,9 +921,9 @@ def main():
                     RESUME_PERIOD) == 0
 
     transmission, queued = build_queued()
-    check_queued(transmission, queued, patterns, QUEUED_PERIOD)
+    check_queued(transmission, queued, patterns, QUEUED_PERIOD, QUEUED_PAUSE)
     assert generate(args.out, "queued", transmission, queued.nibbles, patterns, True, (queued.results, ANY_COUNT), True,
-                    QUEUED_PERIOD) == 0
+                    QUEUED_PERIOD, QUEUED_PAUSE) == 0
 
 
 if __name__ == "__main__":

@@ -51,6 +51,10 @@ module kosrae_fec_tb;
   localparam int OUTER_ON = -1;
   localparam int OUTER_NEVER = 1000;
   localparam int ENABLE_DELAY = 100;
+  // cycles into the frame at which a paused stream clears CONTROL.OUTER_EN. In the queued run this is
+  // after the triples of block 4, with decoder 1 one word into its second SRAM and well before group n-1
+  // joins, which sets where both decoders resume.
+  localparam int PAUSE_DELAY = 470;
 
   // ports
   logic         clk = 1'b0;
@@ -790,9 +794,22 @@ module kosrae_fec_tb;
              cycle - frame_start_cycle[frame_number], frame_number);
   endtask
 
+  // clears outer decoding PAUSE_DELAY cycles into the period that frame_number starts
+  task automatic switch_off(input int frame_number);
+    wait (chain_frames >= frame_number + 1);
+    if (chain_frames > frame_number + 1 || cycle > frame_start_cycle[frame_number] + PAUSE_DELAY) begin
+      fail("outer decoding paused late");
+    end
+    while (cycle < frame_start_cycle[frame_number] + PAUSE_DELAY) @(negedge clk);
+    write_register(REG_CONTROL, 32'h0);
+    $display("CONTROL.OUTER_EN cleared in cycle %0d, %0d cycles after the first beat of frame %0d", cycle,
+             cycle - frame_start_cycle[frame_number], frame_number);
+  endtask
+
   // whole streams; with outer decoding off the payload is the inner decoder's output
   task automatic run_stream(input string name, input int gap, input bit framing, input int outer_rule,
-                            input bit figure, input int enable_frame, input bit settled = 1'b0);
+                            input bit figure, input int enable_frame, input bit settled = 1'b0,
+                            input int resume_frame = OUTER_NEVER);
     int frames;
     int blocks;
     real cycles_per_codeword;
@@ -817,6 +834,12 @@ module kosrae_fec_tb;
       begin
         if (enable_frame != OUTER_ON && enable_frame != OUTER_NEVER) switch_on(enable_frame);
         sample_counters(frames / 2);
+
+        // a pause in the period of the switch, after the sample, and outer decoding on again later
+        if (resume_frame != OUTER_NEVER) begin
+          switch_off(enable_frame);
+          switch_on(resume_frame);
+        end
       end
     join
     stop_input();
@@ -1206,7 +1229,7 @@ module kosrae_fec_tb;
       "directed": run_stream("directed", 0, 1'b0, OUTER_BUSY, 1'b0, OUTER_ON);
       "chase": run_stream("chase", 0, 1'b0, OUTER_OPEN, 1'b0, OUTER_NEVER);
       "patches": run_stream("patches", 0, 1'b0, OUTER_BUSY, 1'b0, OUTER_ON);
-      "queued": run_stream("queued", 0, 1'b0, OUTER_BUSY, 1'b0, 7);
+      "queued": run_stream("queued", 0, 1'b0, OUTER_BUSY, 1'b0, 7, 1'b0, 9);
       "resume": run_stream("resume", 0, 1'b0, OUTER_BUSY, 1'b0, 7, 1'b1);
       "reset": run_reset();
       "frame_errors": run_frame_errors();
