@@ -150,8 +150,8 @@ trace that they found against the rules as first written.
        accepted one at a time.
      - Murphi models; bench ``directed`` case with lone errors,
        ``patches`` with ``STALE_DROPS`` and ``OUTER_FIXES`` checked exactly,
-       ``queued``, whose reads meet an update waiting in the queues of
-       syndrome SRAMs 0 and 1, and ``resume``, whose stale row results wait
+       ``queued``, whose reads meet an update waiting in the queue of each
+       of the four syndrome SRAMs, and ``resume``, whose stale row results wait
        in decoder 0's result queue, both with ``OUTER_FIXES`` checked
        exactly
    * - R2-2
