@@ -82,7 +82,7 @@ def main():
     for test in args.tests:
         passed, meets, stages, reads, log = run(program, args.out, test, args.trace)
         print(f"{test}: bench {'pass' if passed else 'FAIL'} (log {log})")
-        print("  SRAM  decoder reads  meeting a queued update  by queue slot 0-7          in read-modify-write")
+        print(f"  {'SRAM':<4}  {'reads':>6}  {'meeting':>7}  {'by queue slot 0 to 7':<23}  {'in read-modify-write'}")
         for memory in range(MEMORIES):
             slots = [0] * SLOTS
             for slot, _, _ in meets[memory]:
@@ -90,10 +90,9 @@ def main():
             words = sorted({word for _, word, _ in meets[memory]})
             stage = ", ".join(f"{name} {stages[memory].count(name)}" for name in ("fetch", "merge")
                               if name in stages[memory]) or "0"
-            print(f"  {memory:<4}  {reads[memory]:>13}  {len(meets[memory]):>23}  {' '.join(f'{n:2d}' for n in slots)}"
-                  f"    {stage}")
+            print(f"  {memory:<4}  {reads[memory]:>6}  {len(meets[memory]):>7}  {' '.join(f'{n:2d}' for n in slots):<23}  {stage}")
             if words:
-                print(f"        words {' '.join(str(word) for word in words)}")
+                print(f"{'':25}words {' '.join(str(word) for word in words)}")
         if not passed:
             failed.append(f"{test}: the bench failed")
         if test == "queued":
