@@ -80,3 +80,7 @@ the raw capacity). DRC is the router's count after detailed routing.
      - 0
      - 78,624 / 56%
      - ``s3_signoff.rst``, ``s5_release.rst``, ``s6_s7_release.rst``
+
+Runs of the bench alone build no layout and stand outside the table. Q1
+(commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,
+mutant and coverage checks after the ``queued`` run gained its pause.
