@@ -2,6 +2,7 @@
 """Counts decoder reads of each syndrome SRAM that meet an update still waiting in that SRAM's update queue."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -22,8 +23,12 @@ def build(folder, design, threads):
     cells = os.path.join(kit, "asap7sc7p5t_SEQ_RVT_TT_220101.v")
     sources = [*MODELS, *design["files"], BENCH, *PROBES]
     program = os.path.join(folder, "obj", "probe_bench")
-    newest = max(os.path.getmtime(path) for path in [*sources, "design.json", __file__])
-    if os.path.exists(program) and os.path.getmtime(program) > newest:
+    digest = hashlib.sha256()
+    for path in [*sources, cells, "design.json", __file__]:
+        with open(path, "rb") as handle:
+            digest.update(path.encode() + b"\0" + handle.read())
+    stamp = os.path.join(folder, "inputs.sha")
+    if os.path.exists(program) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
         return program
     os.makedirs(folder, exist_ok=True)
 
@@ -38,6 +43,8 @@ def build(folder, design, threads):
     if done.returncode:
         print(f"FAIL probe: the bench did not build, see {log}")
         sys.exit(1)
+    with open(stamp, "w") as handle:
+        handle.write(digest.hexdigest())
     return program
 
 
