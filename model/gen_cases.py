@@ -745,7 +745,7 @@ def queue_triples(patches, block, lone_offsets, mirrored_columns, mirrored_offse
         patches.results += 3
 
 
-def build_queued(frames=14, band_blocks=(8, 10)):
+def build_queued(frames=15, band_blocks=(8, 10)):
     # Outer decoding is switched on in period 7, so decoder 0 on group 4 and decoder 1 on group 5
     # start their sweeps at word 0 in the same cycle, and the triples of block 4 meet the update
     # queues of syndrome memories 1 and 0. Column r + 17 + j lies one further for each earlier
