@@ -33,4 +33,5 @@ verdict four-state make -s check-xprop
 verdict slvt make -s check-vt
 verdict clock-tree make -s check-clock
 verdict ir make -s check-ir
+verdict equivalence bash -c "make -s equiv EQUIV_STAGE=final && grep -h Verdict $build/equiv/final.log"
 exit $failed
