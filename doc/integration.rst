@@ -16,7 +16,9 @@ Views
 the final database of the layout flow. Each Liberty view is written in a
 session of its own that reads only that corner's libraries, because a model
 written with both corners loaded takes the slow corner's delays into the fast
-view and hides hold misses at the chip level.
+view and hides hold misses at the chip level. In release run S8 the
+clock-to-output arcs of the 102 functional outputs read 454 to 539 ps in the SS
+view and 241 to 271 ps in the FF view, at the first entry of each table.
 
 =========================  =======================================================================
 file                       content
