@@ -252,10 +252,15 @@ module kosrae_fec_tb;
   wire        ports_open_expected = &reset_history;
   wire        reset_nearby = !(&{reset_recent, rst_n});
 
+  // the port checks start one edge after rst_n is first sampled low: the ports are undefined
+  // before that edge, and disable iff reads checks_on after the edge's own update
+  logic reset_sampled = 1'b0;
+
   always @(posedge clk) begin
     reset_history <= {reset_history[1:0], rst_n};
     reset_recent <= {reset_recent[4:0], rst_n};
-    if (!rst_n) checks_on <= 1'b1;
+    if (!rst_n) reset_sampled <= 1'b1;
+    checks_on <= reset_sampled;
   end
 
   // port protocol
