@@ -134,18 +134,18 @@ codewords: position ``256 + c`` of codeword ``r`` of group ``i``, and position
 Units
 -----
 
-======================  ==============  =====================================================
-unit                    instance        job
-======================  ==============  =====================================================
-input stage             ``u_llr_input``  registers the stream, pairs beats into codewords, checks frame length
-Chase decoder           ``u_chase``      LRP search, all test patterns, lowest-metric candidate
-staircase builder       ``u_builder``    packs rows, fills the SRAM, transfer, column pass, syndrome bank
-syndrome store          ``u_synstore``   syndrome SRAMs, decoder reads, result sequencing, update read-modify-write
-BCH decoders            ``u_bch0``, ``u_bch1``  one syndrome per cycle each, fixed latency
-drain                   ``u_drain``      hard-decision SRAMs, row-merged corrections, payload output
-window control          ``u_window``     period count, phases of the window schedule
-configuration link      ``u_cfg``        request and response packets, registers, counters
-======================  ==============  =====================================================
+==================  ======================  ==========================================================================
+unit                instance                job
+==================  ======================  ==========================================================================
+input stage         ``u_llr_input``         registers the stream, pairs beats into codewords, checks frame length
+Chase decoder       ``u_chase``             LRP search, all test patterns, lowest-metric candidate
+staircase builder   ``u_builder``           packs rows, fills the SRAM, transfer, column pass, syndrome bank
+syndrome store      ``u_synstore``          syndrome SRAMs, decoder reads, result sequencing, update read-modify-write
+BCH decoders        ``u_bch0``, ``u_bch1``  one syndrome per cycle each, fixed latency
+drain               ``u_drain``             hard-decision SRAMs, row-merged corrections, payload output
+window control      ``u_window``            period count, phases of the window schedule
+configuration link  ``u_cfg``               request and response packets, registers, counters
+==================  ======================  ==========================================================================
 
 Input stage
 ~~~~~~~~~~~

@@ -27,10 +27,10 @@ The ECO stage read hold at -14.2 ps, but that stage had no extracted
 parasitics (the route stage wrote none), so the figure was not a measurement of
 the routed wires. R3 adds the extraction.
 
-=============================  ==========  ==========
-figure                         R1          R2
-=============================  ==========  ==========
-placed WNS (ps)                -113.5      -190.1
-placed TNS (ps)                -233        -1,436
-ECO setup / hold (ps)          +61.7 / -14.2  +94.0 / -20.9
-=============================  ==========  ==========
+=====================  =============  =============
+figure                 R1             R2
+=====================  =============  =============
+placed WNS (ps)        -113.5         -190.1
+placed TNS (ps)        -233           -1,436
+ECO setup / hold (ps)  +61.7 / -14.2  +94.0 / -20.9
+=====================  =============  =============

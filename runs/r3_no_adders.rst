@@ -13,14 +13,14 @@ The clock tree had 409 to 445 ps of insertion and 35 ps of skew. Global
 routing left 690 tracks over the adjusted capacity on 683 gcell edges, all
 within the raw capacity, and detailed routing ended with no violation.
 
-=============================  ==========  ==========
-figure                         R2          R3
-=============================  ==========  ==========
-placed WNS (ps)                -190.1      -6.4
-placed TNS (ps)                -1,436      -9.2
-CTS setup / hold (ps)          n/a         +10.6 / +8.1
-route setup / hold (ps)        +41.2 / +10.9  +30.4 / +10.3
-ECO setup / hold (ps)          +94.0 / -20.9  +33.5 / +6.6
-=============================  ==========  ==========
+=======================  =============  =============
+figure                   R2             R3
+=======================  =============  =============
+placed WNS (ps)          -190.1         -6.4
+placed TNS (ps)          -1,436         -9.2
+CTS setup / hold (ps)    n/a            +10.6 / +8.1
+route setup / hold (ps)  +41.2 / +10.9  +30.4 / +10.3
+ECO setup / hold (ps)    +94.0 / -20.9  +33.5 / +6.6
+=======================  =============  =============
 
 The full sign-off of this layout is S1.

@@ -26,21 +26,21 @@ end reaches its ``scan_out`` through that buffer, and was seen to fail on a
 DEF whose scan AND gate was made an OR. A partial sign-off of R7 (electrical
 and slack) passed both, 13 of 13 and 36 of 36.
 
-=============================  ==========  ==========
-figure                         S1 (R3)     S3 (R6)
-=============================  ==========  ==========
-setup slack, func, SS          +49.5 ps    +47.2 ps
-hold slack, func, FF           +6.9 ps     +13.7 ps
-hold slack, shift, worst       -99.4 ps    +13.7 ps
-clock latency / skew           409 / 70 ps 365 / 63 ps
-clock slew at registers, TT    100.6 ps    32.0 ps
-port-register skew             29.7 ps     16.2 ps
-power                          119.2 mW    119.9 mW
-static IR drop                 0.97%       0.99% (6.21 mV)
-IR drop at 1.25 times power    1.21%       1.23% (7.76 mV)
-router violations              0           0
-utilization after routing      57.7%       58.1%
-=============================  ==========  ==========
+===========================  =======================  ===============
+figure                       S1 (R3)                  S3 (R6)
+===========================  =======================  ===============
+setup slack, func, SS        +49.5 ps                 +47.2 ps
+hold slack, func, FF         +6.9 ps                  +13.7 ps
+hold slack, shift, worst     -99.4 ps                 +13.7 ps
+clock latency / skew         409 / 70 ps              365 / 63 ps
+clock slew at registers, TT  100.6 ps                 32.0 ps
+port-register skew           29.7 ps                  16.2 ps
+power                        119.2 mW                 119.9 mW
+static IR drop               0.97%                    0.99% (6.21 mV)
+IR drop at 1.25 times power  1.21%                    1.23% (7.76 mV)
+router violations            0                        0
+utilization after routing    57.7%                    58.1%
+===========================  =======================  ===============
 
 The IR map at 1.25 times the workload's power is ``ir_map.png`` beside this
 file, written by ``scripts/check_ir.py`` from this run's report. It rests on
