@@ -50,3 +50,7 @@ What was not run: ``make signoff``, and with it the gate-level bench runs of
 the new queued run on the synthesized and final netlists. Block 6's payload
 no longer carries a band's corrections, since the bands' blocks are not
 output; their 496 fixes show only in ``OUTER_FIXES``.
+
+Both were taken up later (record ``s8_s9_release.rst``): the case grew to
+fifteen frames so that block 8 and its band are output, and release run S9
+ran ``make signoff`` on it, gate-level runs included.
