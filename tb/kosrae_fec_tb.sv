@@ -114,6 +114,20 @@ module kosrae_fec_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The design's own assertions are armed from the fourth edge at which rst_n is sampled low: the
+  // reset is taken through two registers, and before it is taken the state is whatever power-up left,
+  // which the assertions do not describe. The disable iff of each holds them off during the reset.
+  int unsigned reset_low_edges = 0;
+
+  initial $assertoff(0, dut);
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_low_edges < 4) begin
+      reset_low_edges <= reset_low_edges + 1;
+      if (reset_low_edges == 3) $asserton(0, dut);
+    end
+  end
+
   // failures
   int failures = 0;
 
@@ -127,6 +141,7 @@ module kosrae_fec_tb;
   endtask
 
   task automatic finish_run();
+    if (reset_low_edges < 4) fail("the design's assertions were never armed: no reset of four cycles");
     $display("%0d cycles", cycle);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures);
