@@ -22,7 +22,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan pdn place cts route final gds picture views signoff ci check equiv early check-scan check-xprop check-vt check-clock check-ir cases test probe clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds picture views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir cases test probe clean FORCE
 
 all: gds views
 
@@ -174,6 +174,13 @@ check-scan: $(BUILD)/place/$(TOP).odb
 check-xprop:
 	python3 scripts/check_xprop.py --rtl-only
 
+# a stage's netlist, four-state, its flip-flops started from random known values as a chip's gate-level
+# simulation would start them; the memories start unknown
+XPROP_STAGE ?= final
+
+check-xprop-netlist: $(BUILD)/$(XPROP_STAGE)/$(TOP).v
+	python3 scripts/check_xprop.py --netlist-only --flops-seed 1 --netlist $< --out build/checks/xprop_$(XPROP_STAGE)
+
 check-vt:
 	python3 scripts/check_vt_mix.py --build $(BUILD)
 
@@ -195,6 +202,7 @@ ci:
 	python3 -m unittest discover -s model
 	$(MAKE) check-xprop
 	$(MAKE) place
+	$(MAKE) check-xprop-netlist XPROP_STAGE=place
 	$(MAKE) check
 	$(MAKE) equiv
 	$(MAKE) early

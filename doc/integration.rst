@@ -130,6 +130,32 @@ input. With ``scan_en`` at 1 every clock gate is open and the SRAMs are held
 idle, and with ``scan_en`` at 0 the scan outputs are 0. Capture runs with
 ``scan_en`` at 0 and is timed as ``func``. No ATPG patterns are delivered.
 
+Simulation
+----------
+
+The control registers are reset by ``rst_n``; the datapath registers, the
+syndrome bank of the builder (256 entries of 28 bits, 7,168 flip-flops) and
+the SRAMs are not. The bank is cleared before use by the clear pass of
+period 1 after a reset or restart, which XORs each entry with itself. From any
+known start values that clears it:
+sign-off's gate-level runs of the bench, on the synthesized and the routed
+netlists, pass from three random start states and from all ones (release run
+S9), and the RTL bench passes from zeros, from all ones and from
+random values (record X1 in ``runs/``).
+
+A four-state simulator keeps an unknown entry unknown through that XOR, and
+the unknowns reach the decoders' result queues. Run from unknown flip-flop
+states, the routed netlist drives ``pay_valid`` and ``pay_sof`` unknown from
+cycle 11,013 of the project's four-state check, and no payload leaves the
+block. A chip's gate-level simulation should therefore start the block's
+flip-flops from known values, any values (zero, one or random), with its
+simulator's option for the start state of sequential cells; the SRAM arrays
+may stay unknown. So started, the same netlist run showed no unknown control
+output and no unknown payload or response word (``make
+check-xprop-netlist``). A four-state simulation of the RTL needs known values
+in the bank entries, ``u_builder.u_bank.g_entry[*].value``, from the start,
+or the outer code decodes nothing.
+
 Estimates
 ---------
 

@@ -412,7 +412,9 @@ leaves, and no port accepts a transfer while the logic behind it is in reset.
 Reset clears every control register, every valid bit of the datapath, the
 queues and the pipelines, the configuration registers and the counters. Data
 registers that a valid bit qualifies, and the SRAM contents, are not cleared.
-The bank is cleared before use by the clear pass of period 1.
+The bank is cleared before use by the clear pass of period 1. A four-state
+simulation keeps an unknown entry unknown through that pass, so it must start
+the bank from known values (integration notes, simulation).
 
 A restart (a frame error) clears the same state as reset, except the
 configuration registers and counters. After reset or restart the window is

@@ -86,3 +86,7 @@ Runs of the bench alone build no layout and stand outside the table. Q1
 mutant and coverage checks after the ``queued`` run gained its pause. The
 case then grew to fifteen frames (commit d16c81e), and release run S9 ran the
 whole sign-off on it.
+
+X1 (``x1_start_state.rst``) ran the bench from zeros, ones and random start
+values, and the four-state check on the routed netlist of R7 from unknown and
+from random known flip-flop states.
