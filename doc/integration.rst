@@ -133,7 +133,7 @@ idle, and with ``scan_en`` at 0 the scan outputs are 0. Capture runs with
 Simulation
 ----------
 
-The control registers are reset by ``rst_n``; the datapath registers, the
+The control registers are reset by ``rst_n``, but the datapath registers, the
 syndrome bank of the builder (256 entries of 28 bits, 7,168 flip-flops) and
 the SRAMs are not. The bank is cleared before use by the clear pass of
 period 1 after a reset or restart, which XORs each entry with itself. From any
@@ -149,7 +149,7 @@ states, the routed netlist drives ``pay_valid`` and ``pay_sof`` unknown from
 cycle 11,013 of the project's four-state check, and no payload leaves the
 block. A chip's gate-level simulation should therefore start the block's
 flip-flops from known values, any values (zero, one or random), with its
-simulator's option for the start state of sequential cells; the SRAM arrays
+simulator's option for the start state of sequential cells. The SRAM arrays
 may stay unknown. So started, the same netlist run showed no unknown control
 output and no unknown payload or response word (``make
 check-xprop-netlist``). A four-state simulation of the RTL needs known values

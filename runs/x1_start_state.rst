@@ -15,7 +15,7 @@ Bench
 
 The bench now turns the design's assertions off at time 0 and on at the
 fourth edge at which ``rst_n`` is sampled low, once the internal reset has
-been taken; each assertion's ``disable iff`` holds it off during reset as
+been taken. Each assertion's ``disable iff`` holds it off during reset as
 before. From zeros, as sign-off starts the bench, nothing changes: the
 internal reset is already active at time 0. A run whose resets never last
 four cycles fails, so the assertions cannot stay off unnoticed.
@@ -36,17 +36,17 @@ Four-state netlist
 
 ``scripts/check_xprop.py`` runs the four-state check on a netlist from
 unknown flip-flop states or, with ``--flops-seed``, with the cells'
-flip-flops started from random known values; the memories start unknown
+flip-flops started from random known values. The memories start unknown
 either way. On the routed netlist:
 
 ============================================  =====================================================
 run                                           result
 ============================================  =====================================================
 flip-flops unknown at the start               ``pay_valid`` and ``pay_sof`` unknown in 3,813 cycles,
-                                              from cycle 11,013; no payload beat; fails
+                                              from cycle 11,013, no payload beat, fails
 flip-flops from random seed 1                 no unknown control output, 1,824 payload beats and
-                                              1,109 response words, none unknown; passes
-the same, ``pay_valid``'s flip-flop D         ``pay_valid`` unknown from cycle 8; no payload beat;
+                                              1,109 response words, none unknown, passes
+the same, ``pay_valid``'s flip-flop D         ``pay_valid`` unknown from cycle 8, no payload beat,
 input left unconnected (a scratch copy)       fails
 ============================================  =====================================================
 
