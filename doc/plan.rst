@@ -455,21 +455,26 @@ Size
 ~~~~
 
 The planned size is the measured one. Cells of the synthesized netlist at 8
-patterns, by unit:
+patterns, by unit, from the synthesis of release run S10 (the same as S9's),
+with the SRAMs counted as cells:
 
 =====================  ======  ==========
 unit                   cells   flip-flops
 =====================  ======  ==========
-staircase builder      26,086  9,341
-syndrome store         18,558  5,020
-Chase decoder          12,076  2,188
-drain                  8,053   1,438
-BCH decoders (each)    5,064   356
+staircase builder      26,098  9,369
+syndrome store         18,614  5,020
+Chase decoder          11,930  2,188
+drain                  8,037   1,438
+BCH decoder 0          5,069   356
+BCH decoder 1          5,060   356
 input stage            2,147   786
-configuration link     1,451   352
-window control         67      13
-total                  78,605  19,853
+configuration link     1,510   352
+window control         65      13
+top level              105     3
+total                  78,635  19,881
 =====================  ======  ==========
+
+Without the eleven SRAMs the netlist has 78,624 cells.
 
 The syndrome store is about four times the first estimate, mostly in its two
 result queues of fourteen entries and its tag pipelines, which a decoder needs
