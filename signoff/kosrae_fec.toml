@@ -32,3 +32,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en only selects shift"
+
+# faults planted in a copy of the project, each of which an own check or the bench must catch
+[[fault]]
+name = "sram_turned"
+build = "python3 tests/faults/turn_macro.py"
+needs = ["build/kosrae_fec/floorplan/kosrae_fec.def", "build/kosrae_fec/place/kosrae_fec.def",
+         "build/kosrae_fec/place/scan_chains.txt"]
+command = "python3 scripts/check_floorplan.py --build build/kosrae_fec"
+says = "FAIL macro orientations legal"
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/swap_scan_inputs.py"
+needs = ["build/kosrae_fec/final/kosrae_fec.v", "build/kosrae_fec/place/scan_chains.txt"]
+command = "python3 scripts/check_scan.py --netlist build/kosrae_fec/final/kosrae_fec.v --chains build/kosrae_fec/place/scan_chains.txt --out build/checks/scan_fault"
+says = "FAIL scan shift"
+
+[[fault]]
+name = "pay_valid_undriven"
+build = "python3 tests/faults/cut_pay_valid.py"
+needs = ["build/kosrae_fec/final/kosrae_fec.v"]
+command = "python3 scripts/check_xprop.py --netlist-only --flops-seed 1 --netlist build/kosrae_fec/final/kosrae_fec.v --out build/checks/xprop_fault"
+says = "FAIL four-state"
+
+[[fault]]
+name = "output_unreset"
+patch = "tests/faults/unreset_output.patch"
+command = "python3 scripts/check_xprop.py --rtl-only --out build/checks/xprop_fault"
+says = "FAIL four-state"
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/slvt_everywhere.py"
+needs = ["build/kosrae_fec/final/kosrae_fec.def"]
+command = "python3 scripts/check_vt_mix.py --def build/kosrae_fec/final/kosrae_fec.def"
+says = "FAIL SLVT share"
+
+[[fault]]
+name = "short_first_reset"
+patch = "tests/faults/short_first_reset.patch"
+fails = "bench"
