@@ -210,9 +210,9 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) check-vt
 
-# every level from the RTL to GDS, then sign-off and the project's own checks
+# every level from the RTL to GDS, then sign-off at the release bars and the project's own checks
 signoff: all
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || true
+	signoff run $(CONFIG) --release $(SIGNOFF_FLAGS) || true
 	scripts/verdicts.sh $(BUILD)
 
 # protocol models, outside CI
