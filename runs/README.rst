@@ -71,8 +71,8 @@ the raw capacity). DRC is the router's count after detailed routing.
      - 78,635 / 56%
      - ``r4_r6_signoff_fixes.rst``, ``s3_signoff.rst``
    * - R7
-     - bdc20f1; rebuilt unchanged at 19d1845, e24a2c1, 9ebf0ff, 8525081, ebb39fb and 89f195c
-     - GDS, full sign-off S4 (PASS); ``make signoff`` from an empty build folder, S5 to S10 (PASS)
+     - bdc20f1; rebuilt unchanged at 19d1845, e24a2c1, 9ebf0ff, 8525081, ebb39fb, 89f195c and ff44044
+     - GDS, full sign-off S4 (PASS); ``make signoff`` from an empty build folder, S5 to S11 (PASS)
      - -34.9 (placement); +43.5 (ECO)
      - -55 (placement)
      - +14.4 (ECO, extracted)
@@ -80,7 +80,7 @@ the raw capacity). DRC is the router's count after detailed routing.
      - 0
      - 78,624 / 56%
      - ``s3_signoff.rst``, ``s5_release.rst``, ``s6_s7_release.rst``, ``s8_s9_release.rst``,
-       ``s10_release.rst``
+       ``s10_release.rst``, ``s11_release.rst``
 
 Runs of the bench alone build no layout and stand outside the table. Q1
 (commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,
