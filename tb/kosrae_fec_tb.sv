@@ -114,9 +114,8 @@ module kosrae_fec_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // The design's own assertions are armed from the fourth edge at which rst_n is sampled low: the
-  // reset is taken through two registers, and before it is taken the state is whatever power-up left,
-  // which the assertions do not describe. The disable iff of each holds them off during the reset.
+  // the design's assertions are armed at the fourth edge with rst_n low, once its two reset registers
+  // have passed the reset on, since until then the state is whatever power-up left
   int unsigned reset_low_edges = 0;
 
   initial $assertoff(0, dut);
