@@ -112,8 +112,10 @@ trace that they found against the rules as first written.
        planned.
      - medium
      - Each bank entry has its own clock gate and every entry XORs one shared
-       operand, about 2 cells a bit. The planned size is corrected to the
-       first synthesis.
+       operand, about 2 cells a bit, and 3 since a clear loads zero (so that
+       a four-state simulation from unknown states clears the bank). The
+       planned size is corrected to the first synthesis, and again to each
+       synthesis after an RTL change.
      - first synthesis cell count per unit (runs/)
    * - DR-12
      - With the SRAM cluster 94 um wide and the Chase region a third of the

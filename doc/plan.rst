@@ -179,9 +179,10 @@ the filling SRAM as it completes. It also runs the two passes of the window
 schedule over the newest complete block and holds the syndrome bank.
 
 The bank is 256 entries of 28 flip-flops. Each entry has its own clock gate,
-and in any cycle every enabled entry XORs the same 28-bit operand. The operand
-is ``H(r)`` in the column pass, an update's delta, or the entry's own value
-(read through a 256-way multiplexer) when the transfer clears it.
+and in any cycle every enabled entry XORs the same 28-bit operand: ``H(r)`` in
+the column pass, or an update's delta. A clear, in the transfer, loads the
+enabled entry with zero instead, so that it leaves the entry known whatever
+it held before. The transfer reads the entry through a 256-way multiplexer.
 
 Transfer
   For ``r`` = 0 to 255: read row ``r`` of block ``n-1``, compute its row
@@ -412,9 +413,9 @@ leaves, and no port accepts a transfer while the logic behind it is in reset.
 Reset clears every control register, every valid bit of the datapath, the
 queues and the pipelines, the configuration registers and the counters. Data
 registers that a valid bit qualifies, and the SRAM contents, are not cleared.
-The bank is cleared before use by the clear pass of period 1. A four-state
-simulation keeps an unknown entry unknown through that pass, so it must start
-the bank from known values (integration notes, simulation).
+The bank is cleared before use by the clear pass of period 1, which loads every
+entry with zero, so that a four-state simulation from unknown states has a
+known bank from then on (integration notes, simulation).
 
 A restart (a frame error) clears the same state as reset, except the
 configuration registers and counters. After reset or restart the window is

@@ -225,7 +225,8 @@ module staircase_builder
     .column_operand({1'b1, fifth, cube, locator}),
     .single_valid(clear_op || update_op),
     .single_index(clear_op ? stage_row[5] : bank_update_addr),
-    .single_operand(clear_op ? bank_data : bank_update_delta),
+    .single_operand(clear_op ? 28'd0 : bank_update_delta),
+    .single_clear(clear_op),
     .read_index(stage_row[3]),
     .read_data(bank_data)
   );

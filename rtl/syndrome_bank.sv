@@ -7,6 +7,7 @@ module syndrome_bank (
   input  logic         single_valid,
   input  logic [7:0]   single_index,
   input  logic [27:0]  single_operand,
+  input  logic         single_clear,
   input  logic [7:0]   read_index,
   output logic [27:0]  read_data
 );
@@ -14,11 +15,13 @@ module syndrome_bank (
   logic [255:0]           enable_next;
   logic [255:0]           enable;
   logic [27:0]            operand;
+  logic                   clear;
   logic [255:0][27:0]     entry;
   logic [15:0][27:0]      read_group;
   logic [3:0]             read_high;
 
-  // one operand for every enabled entry
+  // one operand for every enabled entry; a clear sets the entry to the operand, so that it
+  // leaves an entry known even from an unknown start
   for (genvar e = 0; e < 256; e++) begin : g_enable
     assign enable_next[e] = (column_valid && column_bits[e]) || (single_valid && single_index == 8'(e));
   end
@@ -26,6 +29,7 @@ module syndrome_bank (
   always_ff @(posedge clk) begin
     enable <= enable_next;
     operand <= column_valid ? column_operand : single_operand;
+    clear <= single_valid && single_clear && !column_valid;
   end
 
   // entries, each behind its own clock gate
@@ -41,7 +45,7 @@ module syndrome_bank (
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= value ^ operand;
+      value <= (clear ? 28'd0 : value) ^ operand;
     end
 
     assign entry[e] = value;
