@@ -171,14 +171,17 @@ check: $(BUILD)/place/$(TOP).odb
 check-scan: $(BUILD)/place/$(TOP).odb
 	python3 scripts/check_scan.py --build $(BUILD)
 
+# the RTL, four-state from unknown states: the short run of the workload, then every run of the bench
 check-xprop:
 	python3 scripts/check_xprop.py --rtl-only
+	python3 scripts/check_xprop_bench.py
 
-# a stage's netlist, four-state, its flip-flops started from random known values as a chip's gate-level
-# simulation would start them; the memories start unknown
+# a stage's netlist, four-state: its flip-flops started unknown, then from random known values; the
+# memories start unknown both times
 XPROP_STAGE ?= final
 
 check-xprop-netlist: $(BUILD)/$(XPROP_STAGE)/$(TOP).v
+	python3 scripts/check_xprop.py --netlist-only --netlist $< --out build/checks/xprop_$(XPROP_STAGE)_unknown
 	python3 scripts/check_xprop.py --netlist-only --flops-seed 1 --netlist $< --out build/checks/xprop_$(XPROP_STAGE)
 
 check-vt:

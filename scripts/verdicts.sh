@@ -16,17 +16,6 @@ verdict() {
   fi
 }
 
-# a listed miss: its result is printed, and it does not change the exit code
-miss() {
-  local name=$1
-  shift
-  if "$@" > "$build/check/$name.txt" 2>&1; then
-    echo "PASS  $name (listed as a miss in the README, which is out of date)"
-  else
-    echo "MISS  $name (a listed weakness of the README; see $build/check/$name.txt)"
-  fi
-}
-
 mkdir -p "$build/check"
 if [ -f "$report" ]; then
   verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "$report")
@@ -42,8 +31,6 @@ verdict floorplan python3 scripts/check_floorplan.py --build "$build"
 verdict scan make -s check-scan
 verdict four-state make -s check-xprop
 verdict four-state-netlist make -s check-xprop-netlist
-miss four-state-netlist-unknown-start python3 scripts/check_xprop.py --netlist-only --netlist "$build/final/kosrae_fec.v" \
-  --out build/checks/xprop_unknown
 verdict slvt make -s check-vt
 verdict clock-tree make -s check-clock
 verdict ir make -s check-ir

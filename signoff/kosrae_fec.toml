@@ -53,7 +53,7 @@ says = "FAIL scan shift"
 name = "pay_valid_undriven"
 build = "python3 tests/faults/cut_pay_valid.py"
 needs = ["build/kosrae_fec/final/kosrae_fec.v"]
-command = "python3 scripts/check_xprop.py --netlist-only --flops-seed 1 --netlist build/kosrae_fec/final/kosrae_fec.v --out build/checks/xprop_fault"
+command = "python3 scripts/check_xprop.py --netlist-only --netlist build/kosrae_fec/final/kosrae_fec.v --out build/checks/xprop_fault"
 says = "FAIL four-state"
 
 [[fault]]
@@ -68,6 +68,12 @@ build = "python3 tests/faults/slvt_everywhere.py"
 needs = ["build/kosrae_fec/final/kosrae_fec.def"]
 command = "python3 scripts/check_vt_mix.py --def build/kosrae_fec/final/kosrae_fec.def"
 says = "FAIL SLVT share"
+
+[[fault]]
+name = "bank_self_xor_clear"
+patch = "tests/faults/bank_self_xor_clear.patch"
+command = "python3 scripts/check_xprop_bench.py --runs workload --out build/checks/xprop_bench_fault"
+says = "FAIL four-state bench"
 
 [[fault]]
 name = "short_first_reset"
