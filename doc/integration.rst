@@ -135,26 +135,24 @@ Simulation
 
 The control registers are reset by ``rst_n``, but the datapath registers, the
 syndrome bank of the builder (256 entries of 28 bits, 7,168 flip-flops) and
-the SRAMs are not. The bank is cleared before use by the clear pass of
-period 1 after a reset or restart, which XORs each entry with itself. From any
-known start values that clears it:
-sign-off's gate-level runs of the bench, on the synthesized and the routed
-netlists, pass from three random start states and from all ones (release run
-S9), and the RTL bench passes from zeros, from all ones and from
-random values (record X1 in ``runs/``).
+the SRAMs are not. A register that a valid bit qualifies is written before it
+is read, and the bank is cleared before use by the clear pass of period 1
+after a reset or restart, which loads every entry with zero. A four-state
+simulation of the block may therefore start every flip-flop and every SRAM
+word unknown. The project's four-state checks start so and show, after a
+reset of four cycles, no unknown control output and no unknown payload or
+response word: on the RTL, in a run of the workload case and in every run of
+the bench (``make check-xprop``), and on the placed and routed netlists
+(``make check-xprop-netlist``, which also runs the netlist with its
+flip-flops started from random known values). Layout R8 and its release run
+give the figures (``runs/``).
 
-A four-state simulator keeps an unknown entry unknown through that XOR, and
-the unknowns reach the decoders' result queues. Run from unknown flip-flop
-states, the routed netlist drives ``pay_valid`` and ``pay_sof`` unknown from
-cycle 11,013 of the project's four-state check, and no payload leaves the
-block. A chip's gate-level simulation should therefore start the block's
-flip-flops from known values, any values (zero, one or random), with its
-simulator's option for the start state of sequential cells. The SRAM arrays
-may stay unknown. So started, the same netlist run showed no unknown control
-output and no unknown payload or response word (``make
-check-xprop-netlist``). A four-state simulation of the RTL needs known values
-in the bank entries, ``u_builder.u_bank.g_entry[*].value``, from the start,
-or the outer code decodes nothing.
+Before commit 28f9a87 the clear XORed each entry with itself, which clears
+any known value but keeps an unknown one unknown: a four-state run of that
+netlist from unknown states drove ``pay_valid`` unknown from cycle 11,013 and
+sent no payload, and the bench's ``workload`` run, four-state on that RTL,
+ended with ``OUTER_FIXES`` at 0 (record X1). Netlists of that RTL need their
+flip-flops started from known values.
 
 Estimates
 ---------

@@ -456,31 +456,33 @@ Size
 ~~~~
 
 The planned size is the measured one. Cells of the synthesized netlist at 8
-patterns, by unit, from the synthesis of release run S10 (the same as S9's),
-with the SRAMs counted as cells:
+patterns, by unit, from the synthesis of layout R8 (commit 28f9a87), with the
+SRAMs counted as cells:
 
 =====================  ======  ==========
 unit                   cells   flip-flops
 =====================  ======  ==========
-staircase builder      26,098  9,369
-syndrome store         18,614  5,020
-Chase decoder          11,930  2,188
-drain                  8,037   1,438
-BCH decoder 0          5,069   356
-BCH decoder 1          5,060   356
-input stage            2,147   786
-configuration link     1,510   352
-window control         65      13
-top level              105     3
-total                  78,635  19,881
+staircase builder      33,282  9,370
+syndrome store         18,444  5,020
+Chase decoder          11,937  2,188
+drain                  8,063   1,438
+BCH decoder 0          5,115   356
+BCH decoder 1          5,055   356
+input stage            2,145   786
+configuration link     1,470   352
+window control         67      13
+top level              38      3
+total                  85,616  19,882
 =====================  ======  ==========
 
-Without the eleven SRAMs the netlist has 78,624 cells.
+Without the eleven SRAMs the netlist has 85,605 cells.
 
 The syndrome store is about four times the first estimate, mostly in its two
 result queues of fourteen entries and its tag pipelines, which a decoder needs
-to read at full rate while results wait for the sequencer. The bank is 21,000
-cells of the builder.
+to read at full rate while results wait for the sequencer. The bank is about
+28,000 cells of the builder: each bit is a flip-flop, an XOR and the gate by
+which a clear loads zero (7,000 cells more than the clear by XOR that came
+before it).
 
 Unit interfaces
 ---------------
@@ -686,11 +688,15 @@ standard cells and macros fill 53% of it at the floorplan, from the
 synthesized netlist's area, and the die adds a core margin of 2.16 um, with
 the width rounded up to 8 sites and the height to 8 rows. The RTL is frozen,
 and with it the outline: the die is 208.224 by 313.2 um (65,216 um2, a ratio
-0.28% under 2:3 after rounding), and the core of 62,982 um2 holds 12,252 um2
-of cells and 20,955 um2 of SRAMs, 52.7% at the floorplan. The floorplan
-script still prints the outline that a changed netlist would need. Later RTL
-changes need a reason from a report, a review or a failing test. Data flows
-west to east.
+0.28% under 2:3 after rounding). The core of 62,982 um2 held 12,252 um2 of
+cells and 20,955 um2 of SRAMs at the freeze, 52.7% at the floorplan, and
+holds 12,882 um2 of cells since the bank's clear loads zero (commit 28f9a87),
+53.7%, within the point of utilization that the floorplan check allows. The
+floorplan script still prints the outline that a changed netlist would need.
+Later RTL changes need a reason from a report, a review or a failing test:
+the one change since the freeze, the bank's clear, came from the failing
+four-state run of the netlist from unknown states (records X1 and R8). Data
+flows west to east.
 
 =========  ================================================================================
 region     content

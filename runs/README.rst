@@ -81,6 +81,16 @@ the raw capacity). DRC is the router's count after detailed routing.
      - 78,624 / 56%
      - ``s3_signoff.rst``, ``s5_release.rst``, ``s6_s7_release.rst``, ``s8_s9_release.rst``,
        ``s10_release.rst``, ``s11_release.rst``
+   * - R8
+     - 28f9a87 (the bank's clear loads zero)
+     - GDS, full sign-off S12 (PASS)
+     - -32.9 (placement); +48.5 (ECO)
+     - -112 (placement)
+     - +14.4 (ECO, extracted)
+     - 2,099
+     - 0
+     - 85,605 / 57%
+     - ``r8_bank_clear.rst``, ``s12_release.rst``
 
 Runs of the bench alone build no layout and stand outside the table. Q1
 (commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,
@@ -90,4 +100,5 @@ whole sign-off on it.
 
 X1 (``x1_start_state.rst``) ran the bench from zeros, ones and random start
 values, and the four-state check on the routed netlist of R7 from unknown and
-from random known flip-flop states.
+from random known flip-flop states. Its failing run from unknown states led
+to R8.
