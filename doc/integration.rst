@@ -16,9 +16,9 @@ Views
 the final database of the layout flow. Each Liberty view is written in a
 session of its own that reads only that corner's libraries, because a model
 written with both corners loaded takes the slow corner's delays into the fast
-view and hides hold misses at the chip level. In release run S8 the
-clock-to-output arcs of the 102 functional outputs read 454 to 539 ps in the SS
-view and 241 to 271 ps in the FF view, at the first entry of each table.
+view and hides hold misses at the chip level. In release run S12 the
+clock-to-output arcs of the 102 functional outputs read 471 to 653 ps in the SS
+view and 246 to 347 ps in the FF view, at the first entry of each table.
 
 =========================  =======================================================================
 file                       content
@@ -78,7 +78,7 @@ the sites alternating between the nets as the bump map sets out. The chip
 connects each landing area to its bump, and nothing else joins the block's
 grid.
 
-The workload of release run S7 takes 119.6 mW at SS, of which 83.2 mW is the
+The workload of release run S12 takes 119.6 mW at SS, of which 83.1 mW is the
 SRAMs' estimated power (6 mW per 256x256 and 1.5 mW per 256x32 macro at one
 access per cycle). The block's static drop from the landing straps to the
 rails is 0.98% of 0.63 V at that power and 1.23% at 1.25 times it, against 3%
@@ -90,11 +90,12 @@ Clock, reset and timing
 
 ``clk`` carries ``core_clk`` (889 ps) in ``func`` and ``scan_clk`` (10 ns)
 in ``shift``. The block's tree takes ``clk`` at the south pin to every
-register and SRAM. Release run S7 measured an insertion delay of 361 ps at SS,
-and the port registers lie within 13.1 ps of the mean arrival at the
-registers. The Liberty views carry that latency in their arcs, so the chip
-balances its own registers against the views' setup, hold and
-clock-to-output times, or times the block flat from its netlist and SPEF.
+register and SRAM. Release run S12 measured a mean insertion delay of 378 ps
+at SS, and the port registers lie within 4.8 ps of the mean arrival at the
+registers (sign-off's own measure gives 7.6 ps). The Liberty views carry
+that latency in their arcs, so the chip balances its own registers against
+the views' setup, hold and clock-to-output times, or times the block flat
+from its netlist and SPEF.
 
 The port budgets in the specification hold at the block's pins and count from
 the clock edge at ``clk``, with the block's insertion delay inside the block.
@@ -145,7 +146,7 @@ response word: on the RTL, in a run of the workload case and in every run of
 the bench (``make check-xprop``), and on the placed and routed netlists
 (``make check-xprop-netlist``, which also runs the netlist with its
 flip-flops started from random known values). Layout R8 and its release run
-give the figures (``runs/``).
+S12 give the figures (``runs/``).
 
 Before commit 28f9a87 the clear XORed each entry with itself, which clears
 any known value but keeps an unknown one unknown: a four-state run of that
