@@ -204,6 +204,7 @@ ci:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants,coverage
 	python3 -m unittest discover -s model
 	$(MAKE) check-xprop
+	$(MAKE) probe
 	$(MAKE) place
 	$(MAKE) check-xprop-netlist XPROP_STAGE=place
 	$(MAKE) check
@@ -227,7 +228,7 @@ cases:
 test:
 	python3 -m unittest discover -s model
 
-# reads that meet a queued syndrome update, by SRAM, in the queued and resume runs; outside CI
+# reads that meet a queued syndrome update, by SRAM, in the queued and resume runs
 probe:
 	python3 tests/probe/probe.py
 

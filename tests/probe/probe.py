@@ -2,7 +2,6 @@
 """Counts decoder reads of each syndrome SRAM that meet an update still waiting in that SRAM's update queue."""
 
 import argparse
-import hashlib
 import json
 import os
 import re
@@ -13,46 +12,39 @@ from collections import defaultdict
 BENCH = "tb/kosrae_fec_tb.sv"
 MODELS = ["tb/models/fakeram7_256x256.v", "tb/models/fakeram7_256x32.v"]
 PROBES = ["tests/probe/synstore_probe.sv", "tests/probe/window_probe.sv"]
+SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 MEMORIES = 4
 SLOTS = 8
 
 
-def build(folder, design, threads):
+def file_list(folder, design):
     kit = os.path.join(os.environ.get("PLATFORM_DIR", os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")), "verilog", "stdcell")
-    cells = os.path.join(kit, "asap7sc7p5t_SEQ_RVT_TT_220101.v")
+    cells = os.path.join(kit, SEQUENTIAL)
     sources = [*MODELS, *design["files"], BENCH, *PROBES]
-    program = os.path.join(folder, "obj", "probe_bench")
-    digest = hashlib.sha256()
-    for path in [*sources, cells, "design.json", __file__]:
-        with open(path, "rb") as handle:
-            digest.update(path.encode() + b"\0" + handle.read())
-    stamp = os.path.join(folder, "inputs.sha")
-    if os.path.exists(program) and os.path.exists(stamp) and open(stamp).read() == digest.hexdigest():
-        return program
+    missing = [path for path in [cells, *sources] if not os.path.exists(path)]
+    if missing:
+        print(f"FAIL probe: missing {', '.join(missing)}")
+        sys.exit(1)
     os.makedirs(folder, exist_ok=True)
 
-    # the clock gate wrapper needs the kit's cell; the testbench starts from zeros, as sign-off's does
-    command = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", "kosrae_fec_tb",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "-Wno-MODDUP", "-DFUNCTIONAL",
-               "--x-initial", "fast", "--x-assign", "fast", "--Mdir", os.path.join(folder, "obj"),
-               "-o", "probe_bench", "-v", cells, *sources]
-    log = os.path.join(folder, "build.log")
-    with open(log, "w") as handle:
-        done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
-    if done.returncode:
-        print(f"FAIL probe: the bench did not build, see {log}")
-        sys.exit(1)
-    with open(stamp, "w") as handle:
-        handle.write(digest.hexdigest())
-    return program
+    # the clock gate wrapper needs the kit's cell; the run is four-state from unknown register and memory states
+    path = os.path.join(folder, "probe.f")
+    with open(path, "w") as handle:
+        handle.write("\n".join([f"-v {cells}", *sources]) + "\n")
+    return path
 
 
-def run(program, folder, test, trace):
+def run(simulate, files, folder, test, trace, threads):
     log = os.path.join(folder, f"{test}.log")
-    arguments = [program, f"+test={test}"] + (["+probe_trace"] if trace else [])
-    with open(log, "w") as handle:
-        done = subprocess.run(arguments, stdout=handle, stderr=subprocess.STDOUT, timeout=600)
+    arguments = [simulate, "kosrae_fec_tb", files, f"+test={test}"] + (["+probe_trace"] if trace else [])
+    try:
+        with open(log, "w") as handle:
+            done = subprocess.run(arguments, stdout=handle, stderr=subprocess.STDOUT, timeout=600,
+                                  env={**os.environ, "SIM_THREADS": str(threads)})
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print(f"FAIL probe: {test} did not finish: {error}")
+        sys.exit(1)
     with open(log) as handle:
         lines = handle.read().splitlines()
     meets = defaultdict(list)
@@ -75,19 +67,20 @@ def run(program, folder, test, trace):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="build/probe", help="build and log folder")
+    parser.add_argument("--out", default="build/probe", help="file list and log folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--simulate", default=os.environ.get("SIMULATE", "tools/simulate.sh"))
     parser.add_argument("--trace", action="store_true", help="log every decoder read and update push")
     parser.add_argument("tests", nargs="*", default=["queued", "resume"])
     args = parser.parse_args()
 
     with open("design.json") as handle:
         design = json.load(handle)
-    program = build(args.out, design, args.threads)
+    files = file_list(args.out, design)
 
     failed = []
     for test in args.tests:
-        passed, meets, stages, reads, log = run(program, args.out, test, args.trace)
+        passed, meets, stages, reads, log = run(args.simulate, files, args.out, test, args.trace, args.threads)
         print(f"{test}: bench {'pass' if passed else 'FAIL'} (log {log})")
         print(f"  {'SRAM':<4}  {'reads':>6}  {'meeting':>7}  {'by queue slot 0 to 7':<23}  {'in read-modify-write'}")
         for memory in range(MEMORIES):
