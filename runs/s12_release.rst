@@ -109,3 +109,16 @@ cycles).
 
 Not run here: the ``--seed 2`` mutant draw, which ran at commit bf90f3e on
 the same RTL (record R8).
+
+Repeat run S13
+--------------
+
+S13 took commit 031a0fb through ``make signoff`` in a new clean checkout with
+an empty build folder. Since 935adc1 only the update-queue probe, its place
+in CI and documents had changed, and no file that builds the layout. S13
+gave **SIGNOFF PASS** at the release bars in 40.4 minutes (30 passed, the
+same four not applicable), and all eight of the project's own checks passed.
+The record check found all fifteen figures equal to R8's, the same three
+mutants survived, the IR map is byte-identical to the committed one (VDD
+6.81 mV, VSS 7.72 mV at 1.25 times the workload's power), and the clock-tree
+script read the same latency (366.5 to 413.6 ps, skew 47.1 ps).
