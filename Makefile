@@ -22,7 +22,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan pdn place cts route final gds picture views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir cases test probe clean FORCE
+.PHONY: all synth floorplan pdn place cts route final gds picture views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views cases test probe clean FORCE
 
 all: gds views
 
@@ -194,6 +194,10 @@ check-clock: $(BUILD)/cts/$(TOP).odb
 
 check-ir:
 	python3 scripts/check_ir.py --report build/signoff/$(TOP)/report.json --out $(BUILD)/ir
+
+# the fast timing view is the fast corner's, arc by arc, against the slow one
+check-views: $(BUILD)/views/$(TOP)_ss.lib $(BUILD)/views/$(TOP)_ff.lib
+	python3 scripts/check_views.py --build $(BUILD)
 
 # sign-off's constraint and tap checks on the placed design
 early: $(BUILD)/place/$(TOP).def

@@ -34,5 +34,6 @@ verdict four-state-netlist make -s check-xprop-netlist
 verdict slvt make -s check-vt
 verdict clock-tree make -s check-clock
 verdict ir make -s check-ir
+verdict views make -s check-views
 verdict equivalence bash -c "make -s equiv EQUIV_STAGE=final && grep -h Verdict $build/equiv/final.log"
 exit $failed
