@@ -82,16 +82,16 @@ the raw capacity). DRC is the router's count after detailed routing.
      - ``s3_signoff.rst``, ``s5_release.rst``, ``s6_s7_release.rst``, ``s8_s9_release.rst``,
        ``s10_release.rst``, ``s11_release.rst``
    * - R8
-     - 28f9a87 (the bank's clear loads zero); rebuilt unchanged at 935adc1 and 031a0fb
+     - 28f9a87 (the bank's clear loads zero); rebuilt unchanged at 935adc1, 031a0fb and 16b7f7a
      - GDS, full sign-off in the working build (PASS, figures recorded at b75906b); ``make signoff``
-       from an empty build folder, S12 and S13 (PASS)
+       from an empty build folder, S12, S13 and S14 (PASS)
      - -32.9 (placement); +48.5 (ECO)
      - -112 (placement)
      - +14.4 (ECO, extracted)
      - 2,099
      - 0
      - 85,605 / 57%
-     - ``r8_bank_clear.rst``, ``s12_release.rst``
+     - ``r8_bank_clear.rst``, ``s12_release.rst``, ``s14_release.rst``
 
 Runs of the bench alone build no layout and stand outside the table. Q1
 (commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,
