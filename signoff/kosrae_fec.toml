@@ -70,6 +70,13 @@ command = "python3 scripts/check_vt_mix.py --def build/kosrae_fec/final/kosrae_f
 says = "FAIL SLVT share"
 
 [[fault]]
+name = "fast_view_slow_period"
+build = "python3 tests/faults/slow_period_view.py"
+needs = ["build/kosrae_fec/views/kosrae_fec_ss.lib", "build/kosrae_fec/views/kosrae_fec_ff.lib"]
+command = "python3 scripts/check_views.py --build build/kosrae_fec"
+says = "FAIL views"
+
+[[fault]]
 name = "bank_self_xor_clear"
 patch = "tests/faults/bank_self_xor_clear.patch"
 command = "python3 scripts/check_xprop_bench.py --runs workload --out build/checks/xprop_bench_fault"
