@@ -75,3 +75,13 @@ both corners loaded). S14 ran before the fault was listed; sign-off's faults
 check, run alone on S14's build after it was (``--only faults``), passed 8 of
 8 items, the new one with "the command exited with 1 and printed 'FAIL
 views'".
+
+Repeat run S15
+--------------
+
+S15 took commit 0a29d37, with the fault listed, through ``make signoff`` in a
+new clean checkout with an empty build folder: **SIGNOFF PASS** at the
+release bars in 27.5 minutes (30 passed, the same four not applicable), the
+faults check 8 of 8 with ``fast_view_slow_period`` among them, the record
+check 15 of 15, and all nine own checks passing. Its fast Liberty view is
+byte-identical to S14's.
