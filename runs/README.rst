@@ -82,9 +82,9 @@ the raw capacity). DRC is the router's count after detailed routing.
      - ``s3_signoff.rst``, ``s5_release.rst``, ``s6_s7_release.rst``, ``s8_s9_release.rst``,
        ``s10_release.rst``, ``s11_release.rst``
    * - R8
-     - 28f9a87 (the bank's clear loads zero); rebuilt unchanged at 935adc1, 031a0fb, 16b7f7a and 0a29d37
+     - 28f9a87 (the bank's clear loads zero); rebuilt unchanged at 935adc1, 031a0fb, 16b7f7a, 0a29d37 and 3bd1215
      - GDS, full sign-off in the working build (PASS, figures recorded at b75906b); ``make signoff``
-       from an empty build folder, S12 to S15 (PASS)
+       from an empty build folder, S12 to S16 (PASS)
      - -32.9 (placement); +48.5 (ECO)
      - -112 (placement)
      - +14.4 (ECO, extracted)

@@ -85,3 +85,15 @@ release bars in 27.5 minutes (30 passed, the same four not applicable), the
 faults check 8 of 8 with ``fast_view_slow_period`` among them, the record
 check 15 of 15, and all nine own checks passing. Its fast Liberty view is
 byte-identical to S14's.
+
+Repeat run S16
+--------------
+
+S16 took commit 3bd1215, which changed only records, through ``make
+signoff`` in a new clean checkout with an empty build folder: **SIGNOFF
+PASS** at the release bars in 29.9 minutes (30 passed, the same four not
+applicable), the faults check 8 of 8, the record check 15 of 15, mutants 2
+of 2, and all nine own checks passing. Its placed, routed and final DEF, its
+SPEF, LEF abstract and both Liberty views are byte-identical to S15's, and
+its GDS differs from S15's only in the time stamps of the library and cell
+headers (261 records).
