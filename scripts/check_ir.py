@@ -5,7 +5,10 @@ import argparse
 import csv
 import json
 import os
+import re
+import shutil
 import struct
+import subprocess
 import sys
 import tomllib
 import zlib
@@ -17,6 +20,8 @@ LIMIT_PCT = 3.0
 SUPPLY_V = 0.63
 NETS = ("VDD", "VSS")
 PIXELS = 400
+MARGIN = 24
+FONT = "DejaVu-Sans"
 
 
 def fail(message):
@@ -53,20 +58,24 @@ def colours(values):
     return (stops[low] * (1 - part) + stops[low + 1] * part).astype(np.uint8)
 
 
-def write_png(path, image):
+def png_bytes(image):
     height, width, _ = image.shape
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
 
     def chunk(kind, data):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 
-    with open(path, "wb") as handle:
-        handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-                     + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
+    return (b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+            + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
-def heat_map(nets, limit_v, path):
-    """One panel a net, the worst drop in each pixel, coloured from 0 to the limit; a scale bar below."""
+def white(height, width):
+    return np.full((height, width, 3), 255, dtype=np.uint8)
+
+
+def heat_map(nets, limit_v, path, note):
+    """One panel a net under its name, the worst drop in each pixel, coloured from 0 to the limit; a scale bar in mV
+    and the note below."""
     x_low = min(nodes[0].min() for nodes in nets.values())
     x_high = max(nodes[0].max() for nodes in nets.values())
     y_low = min(nodes[1].min() for nodes in nets.values())
@@ -91,11 +100,50 @@ def heat_map(nets, limit_v, path):
         panel = colours(worst / limit_v)
         panel[worst < 0] = (50, 50, 50)
         panels.append(panel)
-    gap = np.full((height, 10, 3), 255, dtype=np.uint8)
-    image = np.concatenate([part for panel in panels for part in (panel, gap)][:-1], axis=1)
-    bar = colours(np.linspace(0.0, 1.0, image.shape[1]))[None, :, :].repeat(16, axis=0)
-    image = np.concatenate([image, np.full((10, image.shape[1], 3), 255, dtype=np.uint8), bar], axis=0)
-    write_png(path, image)
+    maps = np.concatenate([part for panel in panels for part in (panel, white(height, 10))][:-1], axis=1)
+    span = maps.shape[1]
+    bar = colours(np.linspace(0.0, 1.0, span))[None, :, :].repeat(16, axis=0)
+
+    # scale ticks every 5 mV and at the limit
+    limit_mv = 1e3 * limit_v
+    values = [value for value in range(0, int(limit_mv), 5) if value < 0.85 * limit_mv] + [limit_mv]
+    places = [round(value / limit_mv * (span - 1)) for value in values]
+    ticks = white(5, span)
+    ticks[:, places] = 0
+
+    title_height = 28
+    image = np.concatenate([white(title_height, span), maps, white(10, span), bar, ticks, white(40, span)], axis=0)
+    image = np.concatenate([white(image.shape[0], MARGIN), image, white(image.shape[0], MARGIN)], axis=1)
+
+    # lettering, placed by offset from the top centre
+    centre = image.shape[1] / 2
+    labels = []
+    for index, net in enumerate(nets):
+        middle = MARGIN + index * (width + 10) + width / 2
+        labels.append((16, middle, 6, net))
+    tick_top = title_height + height + 10 + 16 + 5 + 2
+    for value, place in zip(values, places):
+        labels.append((13, MARGIN + place, tick_top, f"{value:g}"))
+    labels.append((13, centre, tick_top + 18,
+                   f"static drop (mV), red at the limit of {LIMIT_PCT:g}% of {SUPPLY_V:g} V"))
+
+    # ImageMagick treats % and a leading @ in text as escapes
+    def literal(text):
+        return text.replace("%", "%%").lstrip("@")
+
+    magick = shutil.which("magick") or shutil.which("convert")
+    if not magick:
+        fail("ImageMagick (magick or convert) is not installed, so the map cannot be lettered")
+    command = [magick, "png:-", "-font", FONT, "-fill", "black", "-gravity", "North"]
+    for size, middle, top, text in labels:
+        command += ["-pointsize", str(size), "-annotate", f"{round(middle - centre):+d}{top:+d}", literal(text)]
+    command += ["(", "-size", f"{span}x", "-background", "white", "-fill", "black", "-font", FONT,
+                "-pointsize", "13", "-gravity", "NorthWest", f"caption:{literal(note)}",
+                "-bordercolor", "white", "-border", f"{MARGIN}x8", ")", "-append", "+repage", "-strip", f"png:{path}"]
+    result = subprocess.run(command, input=png_bytes(image), capture_output=True)
+    if result.returncode != 0 or result.stderr.strip():
+        fail(f"ImageMagick could not letter the map {path} (exit {result.returncode}): "
+             f"{result.stderr.decode(errors='replace').strip()}")
 
 
 def main():
@@ -120,9 +168,13 @@ def main():
     power = figures.get("power_mw")
 
     with open(args.limits, "rb") as handle:
-        macro_mw = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+        power_limits = tomllib.load(handle).get("power", {})
+    macro_mw = power_limits.get("macro_mw", {})
     if not macro_mw:
         fail(f"{args.limits} sets no SRAM power")
+    corner = power_limits.get("corner")
+    if not corner:
+        fail(f"{args.limits} names no corner for the drop")
 
     folder = os.path.join(os.path.dirname(args.report), "ir")
     nets = {}
@@ -134,7 +186,12 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     picture = os.path.join(args.out, "ir_map.png")
     limit_v = LIMIT_PCT / 100 * SUPPLY_V
-    heat_map(nets, limit_v, picture)
+    sizes = {name: re.sub(r"^.*?(\d+x\d+)$", r"\1 macro", name) for name in macro_mw}
+    macros = " and ".join(f"{mw:g} mW per {sizes[name]}" for name, mw in macro_mw.items())
+    note = (f"Static drop at {SCALE:g} times the peak workload's power, at {corner}. It rests on the SRAM power "
+            f"estimates ({macros}) and typical-only SRAM views, so the map is an estimate. Each pixel shows the "
+            "worst node under it, and grey marks no node.")
+    heat_map(nets, limit_v, picture, note)
 
     scaled_pct = SCALE * drop_pct
     sram = ", ".join(f"{mw:g} mW per {name}" for name, mw in macro_mw.items())
