@@ -22,7 +22,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
+.PHONY: eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
 
 all: gds views
 
@@ -237,7 +237,10 @@ early: $(BUILD)/place/$(TOP).def
 # the sequence of every landing
 ci:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants,coverage
+	$(MAKE) eco-source
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench
 	python3 -m unittest discover -s model
+	python3 -m unittest discover -s $(ECO_SRC)/model
 	$(MAKE) check-xprop
 	$(MAKE) probe
 	$(MAKE) place
@@ -249,10 +252,159 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) check-vt
 
-# every level from the RTL to GDS, then sign-off at the release bars and the project's own checks
-signoff: all
+# release 1.0 and the eco of release 1.1 from the RTL to GDS, then sign-off of both at the release bars
+# and the project's own checks on both
+signoff: all eco-gds eco-views
 	signoff run $(CONFIG) --release $(SIGNOFF_FLAGS) || true
-	scripts/verdicts.sh $(BUILD)
+	signoff run $(ECO_CONFIG) --release $(SIGNOFF_FLAGS) || true
+	status=0; scripts/verdicts.sh $(BUILD) || status=1; scripts/verdicts_eco.sh $(ECO_BUILD) || status=1; exit $$status
+
+# release 1.1: the change of the configuration registers as an ECO on release 1.0's routed database.
+# The patches of eco/ are applied to a copy of the sources, and the copy's design.json names its own files.
+ECO_BUILD := build/$(TOP)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_BUILD)/source.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) design.json $(RTL) $(wildcard tb/*.sv tb/models/*.v model/*.py),)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/source.sha
+	rm -rf $(ECO_SRC) $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r design.json rtl tb model $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC).new < $$patch || exit 1; done
+	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC).new/design.json
+	rm -rf $(ECO_SRC).new/model/__pycache__
+	mv $(ECO_SRC).new $(ECO_SRC)
+
+# synthesis of the patched RTL, with release 1.0's script and settings
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+
+$(ECO_BUILD)/synth/inputs.sha: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$(ECO_RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH) $(UNITS) $(PARAMETERS))
+
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_BUILD)/synth/inputs.sha
+	$(SYNTH) -top $(TOP) -out $(@D) -sdc constraints/func.sdc -reset $(RESET) -units "$(UNITS)" \
+	  -parameters "$(PARAMETERS)" -- $(ECO_RTL) 2>&1 | tee $(@D)/synth.log
+	cat $(@D)/cells_by_unit.txt
+
+# the changed registers' fan-in cones in the patched netlist
+$(ECO_BUILD)/cones/inputs.sha: $(ECO_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$< eco/registers.txt flow/setup.tcl flow/eco_cones.tcl,$(PNR))
+
+$(ECO_BUILD)/cones/cones.tcl: $(ECO_BUILD)/cones/inputs.sha
+	ECO_NETLIST=$(ECO_BUILD)/synth/$(TOP).v ECO_REGISTERS=eco/registers.txt ECO_CONES=$@ THREADS=$(PNR_THREADS) \
+	  $(PNR) -log $(@D)/cones.log flow/eco_cones.tcl
+
+# the eco stage: release 1.0's final database takes on the new cones
+eco: $(ECO_BUILD)/final/$(TOP).odb
+
+$(ECO_BUILD)/final/$(TOP).v: $(ECO_BUILD)/final/$(TOP).odb
+	@test -f $@ || { echo "$@: the stage wrote no netlist" >&2; exit 1; }
+
+$(ECO_BUILD)/final/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO_BUILD)/cones/cones.tcl FORCE
+	$(call stamp,$(BUILD)/final/$(TOP).odb $(ECO_BUILD)/cones/cones.tcl constraints/func.sdc flow/setup.tcl \
+	  flow/eco_function.tcl,$(PNR))
+
+$(ECO_BUILD)/final/$(TOP).odb $(ECO_BUILD)/final/$(TOP).def &: $(ECO_BUILD)/final/inputs.sha
+	rm -f $(ECO_BUILD)/final/$(TOP).v
+	ECO_START=$(BUILD) ECO_BUILD=$(ECO_BUILD) SDC_FILE=constraints/func.sdc THREADS=$(PNR_THREADS) \
+	  $(PNR) -log $(ECO_BUILD)/final/eco.log flow/eco_function.tcl
+
+eco-gds: $(ECO_BUILD)/final/$(TOP).gds
+
+$(ECO_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(@D) --map-files
+
+$(ECO_BUILD)/final/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).def $(ECO_BUILD)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram7_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$< -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+
+# hand-off views of release 1.1, written from the eco's database as release 1.0's are
+eco-views: $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib \
+  $(ECO_BUILD)/views/$(TOP).gds $(ECO_BUILD)/views/$(TOP)_shift.sdc $(ECO_BUILD)/views/scan_chains.txt
+
+$(ECO_BUILD)/views/inputs.sha: $(ECO_BUILD)/final/$(TOP).odb FORCE
+	$(call stamp,$< constraints/func.sdc flow/setup.tcl flow/views.tcl,$(PNR))
+
+$(ECO_BUILD)/views/$(TOP).lef: $(ECO_BUILD)/views/inputs.sha
+	BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/func.sdc THREADS=$(PNR_THREADS) $(PNR) -log $(@D)/views.log flow/views.tcl
+
+$(ECO_BUILD)/views/$(TOP)_%.lib: $(ECO_BUILD)/views/$(TOP).lef flow/views_corner.tcl
+	BUILD_DIR=$(ECO_BUILD) VIEW_CORNER=$* THREADS=$(PNR_THREADS) $(PNR) -log $(@D)/corner_$*.log flow/views_corner.tcl
+
+$(ECO_BUILD)/views/$(TOP)_shift.sdc: $(ECO_BUILD)/views/$(TOP).lef flow/views_shift.tcl constraints/shift.sdc
+	BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/shift.sdc THREADS=$(PNR_THREADS) $(PNR) -log $(@D)/shift.log \
+	  flow/views_shift.tcl
+
+$(ECO_BUILD)/views/$(TOP).gds: $(ECO_BUILD)/final/$(TOP).gds
+	cp $< $@
+
+# the eco changes no scan flop, so the chains are release 1.0's
+$(ECO_BUILD)/views/scan_chains.txt: $(BUILD)/place/$(TOP).odb
+	mkdir -p $(@D)
+	cp $(BUILD)/place/scan_chains.txt $@
+
+# equivalence of the eco's routed netlist with the patched RTL
+eco-equiv: $(ECO_BUILD)/equiv/final.pass
+
+$(ECO_BUILD)/equiv/final.sha: $(ECO_BUILD)/final/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$< $(ECO_BUILD)/synth/inputs.sha $(EQUIV_SCRIPT),$(EQUIV) $(PARAMETERS))
+
+$(ECO_BUILD)/equiv/final.pass: $(ECO_BUILD)/equiv/final.sha
+	rm -f $@
+	$(EQUIV) -out $(ECO_BUILD)/equiv/final -netlist $(ECO_BUILD)/final/$(TOP).v \
+	  -stages $(ECO_BUILD)/synth/stages -top $(TOP) -parameters "$(PARAMETERS)" -- $(ECO_RTL) \
+	  2>&1 | tee $(ECO_BUILD)/equiv/final.log
+	cp $< $@
+
+# the project's own checks on the eco's layout, views and patched sources
+ECO_REPORT := build/signoff/$(TOP)-eco/report.json
+
+eco-check-floorplan: $(ECO_BUILD)/final/$(TOP).def
+	python3 scripts/check_floorplan.py --build $(BUILD) --place $< --chains $(BUILD)/place/scan_chains.txt
+
+eco-check-scan: $(ECO_BUILD)/final/$(TOP).v
+	python3 scripts/check_scan.py --netlist $< --chains $(BUILD)/place/scan_chains.txt --out build/checks/eco_scan
+
+eco-check-xprop: $(ECO_SRC)/design.json
+	python3 scripts/check_xprop.py --rtl-only --design $< --out build/checks/eco_xprop
+	python3 scripts/check_xprop_bench.py --design $< --out build/checks/eco_xprop_bench
+
+eco-check-xprop-netlist: $(ECO_BUILD)/final/$(TOP).v $(ECO_SRC)/design.json
+	python3 scripts/check_xprop.py --netlist-only --design $(ECO_SRC)/design.json --netlist $< \
+	  --out build/checks/eco_xprop_final_unknown
+	python3 scripts/check_xprop.py --netlist-only --design $(ECO_SRC)/design.json --flops-seed 1 --netlist $< \
+	  --out build/checks/eco_xprop_final
+
+eco-check-vt: $(ECO_BUILD)/final/$(TOP).def
+	python3 scripts/check_vt_mix.py --def $<
+
+eco-check-clock: $(ECO_BUILD)/final/$(TOP).odb
+	mkdir -p $(ECO_BUILD)/check
+	BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/func.sdc CHECK_DIR=$(ECO_BUILD)/check THREADS=$(PNR_THREADS) \
+	  $(PNR) -log $(ECO_BUILD)/check/clock_tree.log scripts/check_clock_tree.tcl
+
+eco-check-ir:
+	python3 scripts/check_ir.py --report $(ECO_REPORT) --out $(ECO_BUILD)/ir
+
+eco-check-views: $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib
+	python3 scripts/check_views.py --build $(ECO_BUILD)
+
+eco-read-views: $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss.lib $(ECO_BUILD)/views/$(TOP)_ff.lib
+	mkdir -p $(ECO_BUILD)/check/views
+	VIEWS_DIR=$(ECO_BUILD)/views CHECK_DIR=$(ECO_BUILD)/check/views openroad -exit -no_init scripts/read_abstract.tcl
+	for corner in ss ff; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_BUILD)/views CHECK_DIR=$(ECO_BUILD)/check/views THREADS=4 \
+	    sta -no_init -exit scripts/read_timing_views.tcl || exit 1; \
+	done
 
 # protocol models, outside CI
 -include model/murphi/model.mk
