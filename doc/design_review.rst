@@ -8,7 +8,10 @@ the window schedule. Only faults shown by a failing case were kept. Each
 row gives the case, its severity, the fix in the specification or the reason
 for none, and the test or run that covers it. A second reading of the plan
 added the rows R2-1 to R2-3, and the protocol models added M-1 to M-4, each a
-trace that they found against the rules as first written.
+trace that they found against the rules as first written. The register change
+of release 1.1 added E-1 to E-6: its cases were worked through the interface
+specification as revision 2 states it, each against the rules of both
+revisions.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +207,61 @@ trace that they found against the rules as first written.
      - Only a queued, unread row takes another flip. A flip to a row in its
        read-modify-write waits.
      - Murphi pipeline model; bench ``directed`` (three flips in one row)
+   * - E-1
+     - A read of ``FRAMES`` executes in B+2, the cycle in which the frame's
+       count arrives. A clear that loads 0 in the read's execute cycle loses
+       that frame: the read returns the count up to B+1 and the next read
+       starts from 0.
+     - high
+     - The event of the execute cycle is counted into the new value, so the
+       counter holds 1 after the read. A clearing write keeps revision 1's
+       rule and drops that event, as the interface specification states.
+     - bench ``overload`` and ``chase`` (reads and clearing writes of
+       ``FRAMES`` and ``INNER_FAILS`` timed to event cycles, counted and
+       required); bench ``workload`` (polling, sums against the model's
+       totals)
+   * - E-2
+     - A read header is accepted without ``last`` and a new ``sop`` follows.
+       A clear tied to the accepted header would clear a counter whose value
+       is never returned.
+     - medium
+     - A read clears only when it executes, in the cycle after its last word.
+       An abandoned read has no response and clears nothing.
+     - bench ``overload`` and ``chase`` (a ``FRAMES`` read cut by a
+       ``SCRATCH`` read, then the sums)
+   * - E-3
+     - A read of ``INNER_FAILS`` with one extra word gets bit 9. The words
+       table gave read data as 0 when bit 8 or 9 is set, while the cases
+       table said that a read with extra words still returns its data. Under
+       revision 2 that read clears the counter, so a 0 in its data word would
+       lose every event it held.
+     - medium
+     - Read data is 0 only when bit 8 is set. A read with extra words returns
+       its data and clears, as revision 1's logic already returned it.
+     - bench ``overload`` and ``chase`` (the value read with an extra word
+       enters the sums)
+   * - E-4
+     - Reset falls while a counter read's response is being sent. The read
+       has executed and cleared the counter, and the receiver discards the
+       cut response, so its value never arrives.
+     - low
+     - None needed: the reset clears every counter in any case, so no event
+       is lost beyond what the reset itself clears.
+     - bench ``reset`` and ``config`` (responses cut by reset)
+   * - E-5
+     - A counter read is transferred in the first cycle with the ports open
+       after a reset. It executes in the next cycle, when the counters hold
+       only events since the logic left reset.
+     - low
+     - None needed: the read follows the usual rule and returns that count,
+       normally 0.
+     - bench ``chase`` and ``overload`` (a ``FRAMES`` read in the first open
+       cycle after reset); bench ``reset``
+   * - E-6
+     - Software written for revision 1 reads a counter and then writes to
+       clear it. Under revision 2 the read has cleared it already, and the
+       write drops the events that arrived between the two requests.
+     - low
+     - ``ID`` tells the revisions apart (0x4B460001, 0x4B460002), and the
+       interface specification gives both rules under their values.
+     - bench ``overload`` and ``chase`` (``ID`` read between counter reads)

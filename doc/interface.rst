@@ -112,7 +112,7 @@ response        23:10         zero
 response        9             malformed request
 response        8             address not mapped, or write to a read-only register
 response        7:0           register address
-read data       31:0          register value, 0 when bit 8 or 9 is set
+read data       31:0          register value, 0 when bit 8 is set
 ==============  ============  ==============================================================
 
 A read request is one word (``sop`` and ``last``) and its response two words
@@ -138,6 +138,9 @@ reset while a response is being sent           the response stops; the receiver 
 write then read of one register                the read returns the written value
 event in the cycle a counter's clearing write  not counted
 executes
+event in the cycle a counter's read executes   revision 1: counted, and returned by the next read;
+                                               revision 2: not returned, and counted into the cleared
+                                               counter, which then holds 1
 =============================================  ==========================================================
 
 Registers
@@ -146,7 +149,7 @@ Registers
 =======  ================  ======  ============  =========================================================
 address  name              access  reset         description
 =======  ================  ======  ============  =========================================================
-0x00     ``ID``            RO      0x4B460001    block identifier
+0x00     ``ID``            RO      see below     block identifier and revision
 0x01     ``CONTROL``       RW      0x00000001    bit 0 ``OUTER_EN``: outer decoding runs; other bits read 0
 0x02     ``FRAMES``        RC      0             frames of exactly 1,102 beats
 0x03     ``FRAME_ERRORS``  RC      0             restarts on a frame error
@@ -156,9 +159,40 @@ address  name              access  reset         description
 0x07     ``SCRATCH``       RW      0             no function
 =======  ================  ======  ============  =========================================================
 
-RC registers are 32-bit counters that wrap, and a write of any value clears
-them. With ``OUTER_EN`` at 0 no component decoding is issued, and the payload
-is the inner decoder's output.
+RC registers are 32-bit counters that wrap. How they clear depends on the
+revision, which ``ID`` gives. With ``OUTER_EN`` at 0 no component decoding is
+issued, and the payload is the inner decoder's output.
+
+===========  ============  ==========================================================================
+``ID``       release       counters
+===========  ============  ==========================================================================
+0x4B460001   1.0           a write of any value clears a counter; a read has no side effect
+0x4B460002   1.1           a read clears a counter as well as a write, so that reads in a row lose no
+                           event
+===========  ============  ==========================================================================
+
+In both revisions a write to a counter executes in T+1 and the counter is 0
+from T+2, and an event in T+1 is not counted. In revision 2 a read of a counter
+returns its value of T+1 (the events up to T) and clears it in T+1, and an
+event in T+1 is counted into the new value, so the counter is 1 from T+2 if an
+event falls in T+1 and 0 otherwise. The sum of the values read and the final
+value is then the number of events. A read clears only when it executes: a
+read abandoned by a new ``sop`` clears nothing, and a read with extra words
+returns its data and clears. A read of ``ID``, ``CONTROL`` or ``SCRATCH``, or
+of an address that is not mapped, changes no register.
+
+An event reaches its counter at a fixed number of cycles after the input that
+causes it, in both revisions. ``OUTER_FIXES`` and ``STALE_DROPS`` follow the
+outer decoding schedule and are given as totals over a stream.
+
+=================  ===========================================================================
+counter            the event counts in cycle
+=================  ===========================================================================
+``FRAMES``         B+2, where B is the cycle in which the frame's 1,102nd beat is transferred
+``FRAME_ERRORS``   E+2, where E is the cycle of the beat that shows the error
+``INNER_FAILS``    C+12, where C is the cycle in which the codeword's second beat is transferred
+                   (8 test patterns)
+=================  ===========================================================================
 
 Reset
 -----
