@@ -22,7 +22,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
+.PHONY: eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-link-mutants eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
 
 all: gds views
 
@@ -391,6 +391,10 @@ eco-check-clock: $(ECO_BUILD)/final/$(TOP).odb
 	mkdir -p $(ECO_BUILD)/check
 	BUILD_DIR=$(ECO_BUILD) SDC_FILE=constraints/func.sdc CHECK_DIR=$(ECO_BUILD)/check THREADS=$(PNR_THREADS) \
 	  $(PNR) -log $(ECO_BUILD)/check/clock_tree.log scripts/check_clock_tree.tcl
+
+# mutants drawn from the configuration link alone, every other module simulated as written
+eco-link-mutants: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) -D mutants=link $(SIGNOFF_FLAGS) --only mutants --out build/signoff/$(TOP)-eco-link
 
 eco-check-ir:
 	python3 scripts/check_ir.py --report $(ECO_REPORT) --out $(ECO_BUILD)/ir

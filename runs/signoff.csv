@@ -12,3 +12,16 @@ kosrae_fec,setup_slack_ns,0.052413
 kosrae_fec,synth_cells,85605
 kosrae_fec,timed_endpoints,84250
 kosrae_fec,wire_length_um,987567
+kosrae_fec-eco,bench_cycles_per_codeword,2
+kosrae_fec-eco,cell_area_um2,16049.8
+kosrae_fec-eco,core_area_um2,62981.9
+kosrae_fec-eco,die_area_um2,65215.8
+kosrae_fec-eco,excepted_endpoints,0
+kosrae_fec-eco,exceptions,3
+kosrae_fec-eco,hold_slack_ns,0.014423
+kosrae_fec-eco,period_ns,0.889
+kosrae_fec-eco,power_mw,119.132
+kosrae_fec-eco,setup_slack_ns,0.023084
+kosrae_fec-eco,synth_cells,85959
+kosrae_fec-eco,timed_endpoints,84250
+kosrae_fec-eco,wire_length_um,989985

@@ -35,5 +35,6 @@ verdict clock-tree make -s eco-check-clock
 verdict ir make -s eco-check-ir
 verdict views make -s eco-check-views
 verdict views-read make -s eco-read-views
+verdict link-mutants make -s eco-link-mutants
 verdict equivalence bash -c "make -s eco-equiv && grep -h Verdict $build/equiv/final.log"
 exit $failed

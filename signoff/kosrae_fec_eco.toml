@@ -1,4 +1,5 @@
-include = ["signoff/kosrae_fec.limits.toml", "signoff/bump_sources.toml", "signoff/kosrae_fec_eco.removed.toml"]
+include = ["signoff/kosrae_fec.limits.toml", "signoff/bump_sources.toml", "signoff/kosrae_fec_eco.removed.toml",
+           "signoff/kosrae_fec_eco.$mutants.toml"]
 name = "kosrae_fec-eco"
 design = "build/kosrae_fec_eco/src/design.json"
 
@@ -6,6 +7,7 @@ design = "build/kosrae_fec_eco/src/design.json"
 [vars]
 layout = "build/kosrae_fec_eco"
 start = "build/kosrae_fec"
+mutants = "whole"
 
 [files]
 synth = "$layout/synth/kosrae_fec.v"

@@ -1,0 +1,1 @@
+# mutants drawn over every module, as for release 1.0
