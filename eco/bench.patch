@@ -434,7 +434,7 @@
    // resets
    int first_open_cycle = 0;
  
-@@ -747,57 +1040,114 @@
+@@ -747,57 +1040,153 @@
    logic [31:0] final_stale;
    bit          sampled = 1'b0;
  
@@ -534,32 +534,67 @@
      end
    endtask
  
++  // Requests that execute but neither read nor write: unknown opcodes, among them the read opcode with
++  // each one of bits 2 to 7 set, one with a data word, and a write header with last. None of them
++  // clears, so the next read of the counter must return every event that it holds.
++  task automatic requests_without_clear(input int counter);
++    logic [7:0] unknown_opcodes [8] = '{8'h00, 8'h05, 8'h09, 8'h11, 8'h21, 8'h41, 8'h81, 8'hFF};
++    logic [7:0] address;
++
++    address = 8'(REG_FRAMES + counter);
++    if (events_known(counter) && count_events(counter, value_since[counter], cycle - 1) == 0) begin
++      fail($sformatf("%s holds no event before the requests that must not clear it", COUNTER_NAME[counter]));
++    end
++    foreach (unknown_opcodes[j]) begin
++      cfg_word(1'b1, 1'b1, {unknown_opcodes[j], 16'h0000, address});
++      expect_response(response_header(unknown_opcodes[j], 1'b1, 1'b0, address), 1'b0, DATA_ANY, '0,
++                      $sformatf("unknown opcode %02h to %s", unknown_opcodes[j], COUNTER_NAME[counter]));
++    end
++    cfg_word(1'b1, 1'b0, {8'h03, 16'h0000, address});
++    cfg_word(1'b0, 1'b1, 32'hFFFF_FFFF);
++    expect_response(response_header(8'h03, 1'b1, 1'b0, address), 1'b0, DATA_ANY, '0,
++                    $sformatf("unknown opcode 03 with a data word to %s", COUNTER_NAME[counter]));
++    cfg_word(1'b1, 1'b1, {OP_WRITE, 16'h0000, address});
++    expect_response(response_header(OP_WRITE, 1'b1, 1'b0, address), 1'b0, DATA_ANY, '0,
++                    {COUNTER_NAME[counter], " write header with last"});
++    cfg_release();
++    wait_responses();
++  endtask
++
 +  // Every counter read twice in mid-stream, with reads and clearing writes in event cycles, a read
-+  // with an extra word and a read cut by a new packet. The reads check FRAMES, FRAME_ERRORS and
-+  // INNER_FAILS value by value, and the stream's end checks every sum.
++  // with an extra word, a read cut by a new packet and requests that neither read nor write. The reads
++  // check FRAMES, FRAME_ERRORS and INNER_FAILS value by value, and the stream's end checks every sum.
 +  task automatic directed_counter_reads(input int frames, input logic [31:0] control);
 +    int target;
 +
 +    wait (chain_frames == 2);
 +    repeat (20) @(negedge clk);
 +    check_register(REG_ID, ID_VALUE, "ID in mid-stream");
++
++    // FRAME_ERRORS holds the error of the short frame; FRAMES and INNER_FAILS get theirs after the
++    // reads in event cycles, which leave them at 1
++    requests_without_clear(ERROR_COUNTER);
++    requests_without_clear(FIX_COUNTER);
++    requests_without_clear(STALE_COUNTER);
 +    for (int i = 0; i < COUNTERS; i++) read_counter(8'(REG_FRAMES + i), {"first ", COUNTER_NAME[i], " read in mid-stream"});
 +
 +    // INNER_FAILS cleared and read in the cycles of failed codewords
 +    timed_write(REG_INNER_FAILS, 32'hFFFF_FFFF, frames, "INNER_FAILS cleared in the cycle of a failed codeword");
 +    read_counter(REG_INNER_FAILS, "INNER_FAILS after its clearing write");
 +    timed_read(REG_INNER_FAILS, frames, "INNER_FAILS read in the cycle of a failed codeword");
++    requests_without_clear(INNER_COUNTER);
 +    read_counter(REG_INNER_FAILS, "INNER_FAILS after a read in an event cycle");
 +
 +    // FRAMES read and cleared in the cycles of frame ends
 +    timed_read(REG_FRAMES, frames, "FRAMES read in the cycle of a frame end");
++    requests_without_clear(FRAME_COUNTER);
 +    read_counter(REG_FRAMES, "FRAMES after a read in an event cycle");
 +    timed_write(REG_FRAMES, 32'h0000_0000, frames, "FRAMES cleared in the cycle of a frame end");
 +    read_counter(REG_FRAMES, "FRAMES after its clearing write");
 +
 +    // Reads that must not clear, once a frame end has set FRAMES to 1: reads cut by a new packet,
 +    // reads of the other registers, and unmapped addresses whose low bits are those of FRAMES and
-+    // INNER_FAILS. A read with an extra word then clears INNER_FAILS.
++    // INNER_FAILS. Reads with an extra word then clear FRAMES and INNER_FAILS.
 +    target = next_event(FRAME_COUNTER, cycle, frames);
 +    while (cycle <= target) @(negedge clk);
 +    cfg_word(1'b1, 1'b0, {OP_READ, 16'h0000, REG_FRAMES});
@@ -571,6 +606,10 @@
 +    queue_read(8'hFC, DATA_EXACT, 32'd0, "unmapped FC between counter reads");
 +    cfg_release();
 +    wait_responses();
++    cfg_word(1'b1, 1'b0, {OP_READ, 16'h0000, REG_FRAMES});
++    cfg_word(1'b0, 1'b1, 32'hDEAD_0006);
++    expect_response(response_header(OP_READ, 1'b1, 1'b0, REG_FRAMES), 1'b1, DATA_ANY, '0,
++                    "FRAMES read with an extra word");
 +    cfg_word(1'b1, 1'b0, {OP_READ, 16'h0000, REG_INNER_FAILS});
 +    cfg_word(1'b0, 1'b1, 32'hDEAD_0005);
 +    expect_response(response_header(OP_READ, 1'b1, 1'b0, REG_INNER_FAILS), 1'b1, DATA_ANY, '0,
@@ -584,7 +623,7 @@
    task automatic wait_blocks(input int count);
      int limit;
      limit = cycle + 2 * FRAME_BEATS;
-@@ -825,12 +1175,35 @@
+@@ -825,12 +1214,35 @@
               cycle - frame_start_cycle[frame_number], frame_number);
    endtask
  
@@ -621,7 +660,7 @@
      real cycles_per_codeword;
  
      load_case(0, name);
-@@ -840,19 +1213,44 @@
+@@ -840,19 +1252,44 @@
      watchdog_cycles = (frames * FRAME_BEATS * (1000 + 2 * gap)) / 1000 + 4000;
  
      initial_reset();
@@ -668,7 +707,7 @@
  
          // a pause in the period of the switch, after the sample, and outer decoding on again later
          if (resume_frame != OUTER_NEVER) begin
-@@ -867,8 +1265,8 @@
+@@ -867,8 +1304,8 @@
      check_chain_done(name);
  
      // every frame has reached the counters once the input and the inner decoder are empty
@@ -679,7 +718,7 @@
  
      // Every fix of a settled case lies in the first words that the decoders read once outer decoding
      // is switched on during the transfer, and the sample is taken well before the column pass ends.
-@@ -896,7 +1294,7 @@
+@@ -896,7 +1333,7 @@
      initial_reset();
  
      // one short frame first, so that FRAME_ERRORS is not at its reset value
@@ -688,7 +727,7 @@
      chain_restart(0, 1, 0);
  
      fork
-@@ -911,8 +1309,8 @@
+@@ -911,8 +1348,8 @@
          write_register(REG_SCRATCH, 32'h5A5A_C3C3);
          check_register(REG_CONTROL, 32'h0, "CONTROL before reset");
          check_register(REG_SCRATCH, 32'h5A5A_C3C3, "SCRATCH before reset");
@@ -699,7 +738,7 @@
          read_register(REG_INNER_FAILS, value);
          $display("before reset: INNER_FAILS %0d", value);
          read_register(REG_OUTER_FIXES, value);
-@@ -929,7 +1327,7 @@
+@@ -929,7 +1366,7 @@
        begin
          chain_restart(1, 1, 1);
          pulse_reset(4, 1'b1);
@@ -708,7 +747,7 @@
          send_beats(1, 0, 1, FRAME_BEATS);
          send_frames(1, 1, 7);
          stop_input();
-@@ -991,8 +1389,8 @@
+@@ -991,8 +1428,8 @@
      check_chain_done("chain after the long frame");
  
      // frames that reached 1,102 beats: 7, then 8 with the long one, then 8
@@ -719,7 +758,7 @@
    endtask
  
    // configuration traffic
-@@ -1124,7 +1522,7 @@
+@@ -1124,7 +1561,7 @@
      join
      stop_input();
      repeat (FLUSH_CYCLES) @(negedge clk);
@@ -728,7 +767,7 @@
      read_register(REG_INNER_FAILS, value);
      $display("INNER_FAILS after frames 0 to 3 of overload: %0d", value);
      if (value == 0) fail("INNER_FAILS is 0 after frames beyond correction");
-@@ -1134,23 +1532,25 @@
+@@ -1134,23 +1571,25 @@
      // outer decoding on again for one frame, then two frame errors from short frames
      write_register(REG_CONTROL, 32'h1);
      send_frames(0, 4, 1);
@@ -765,7 +804,7 @@
      queue_read(REG_FRAMES, DATA_EXACT, 0, "FRAMES cleared");
      queue_read(REG_FRAME_ERRORS, DATA_EXACT, 0, "FRAME_ERRORS cleared");
      queue_read(REG_INNER_FAILS, DATA_EXACT, 0, "INNER_FAILS cleared");
-@@ -1158,6 +1558,12 @@
+@@ -1158,6 +1597,12 @@
      queue_read(REG_STALE_DROPS, DATA_EXACT, 0, "STALE_DROPS cleared");
      cfg_release();
      wait_responses();
@@ -778,7 +817,7 @@
  
      // a request cut by reset: its data word after reset must be dropped
      ready_mode = READY_ALWAYS;
-@@ -1207,7 +1613,7 @@
+@@ -1207,7 +1652,7 @@
      fork
        begin
          pulse_reset(5, 1'b0);
@@ -787,7 +826,7 @@
          stop_input();
        end
        begin
-@@ -1241,12 +1647,12 @@
+@@ -1241,12 +1686,12 @@
      $display("test %s, clock period %0.3f ns", test, period_ns);
  
      case (test)

@@ -202,7 +202,7 @@
 +    return [(True, False, (WRITE << 24) | address), (False, True, data)]
 --- /dev/null
 +++ b/model/test_registers.py
-@@ -0,0 +1,144 @@
+@@ -0,0 +1,157 @@
 +import random
 +import unittest
 +
@@ -318,6 +318,19 @@
 +            [0x82000000 | CONTROL], [0x82000000 | SCRATCH], [0x82000000 | UNMAPPED | ID], [0x82000000 | UNMAPPED | 0x08],
 +            [0x82000000 | MALFORMED | SCRATCH], [0x82000000 | MALFORMED | SCRATCH]])
 +        self.assertEqual((model.control, model.scratch), (0, 0x77))
++
++    def test_requests_that_neither_read_nor_write(self):
++        # unknown opcodes, one with a data word, and a write header with last leave a counter as it is
++        model = Registers(2)
++        count(model, INNER_FAILS, 3)
++        words = [(True, True, 0x00000000 | INNER_FAILS), (True, True, 0xFF000000 | INNER_FAILS),
++                 (True, False, 0x03000000 | INNER_FAILS), (False, True, 0xFFFFFFFF),
++                 (True, True, (WRITE << 24) | INNER_FAILS)]
++        responses = run(model, words)
++        self.assertEqual([words for _, words in responses], [
++            [0x80000000 | MALFORMED | INNER_FAILS], [0xFF000000 | MALFORMED | INNER_FAILS],
++            [0x83000000 | MALFORMED | INNER_FAILS], [0x82000000 | MALFORMED | INNER_FAILS]])
++        self.assertEqual(model.counters[INNER_FAILS], 3)
 +
 +    def test_unknown_opcode_and_unmapped_read(self):
 +        model = Registers(1)
