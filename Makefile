@@ -22,7 +22,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-link-mutants eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
+.PHONY: eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-link-mutants eco-picture eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
 
 all: gds views
 
@@ -395,6 +395,12 @@ eco-check-clock: $(ECO_BUILD)/final/$(TOP).odb
 # mutants drawn from the configuration link alone, every other module simulated as written
 eco-link-mutants: $(ECO_SRC)/design.json
 	signoff run $(ECO_CONFIG) -D mutants=link $(SIGNOFF_FLAGS) --only mutants --out build/signoff/$(TOP)-eco-link
+
+# the cells that the eco added and removed, over release 1.0's layout
+eco-picture: $(ECO_BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).def
+	python3 scripts/draw_units.py --def $< --start $(BUILD)/final/$(TOP).def \
+	  --changes $(ECO_BUILD)/final/eco_changes.txt --lef $(GDS_LEFS) --height 1000 --out $(ECO_BUILD)/final/units_eco.png
+	cp $(ECO_BUILD)/final/units_eco.png runs/eco_cells.png
 
 eco-check-ir:
 	python3 scripts/check_ir.py --report $(ECO_REPORT) --out $(ECO_BUILD)/ir
