@@ -9,6 +9,79 @@ or flat from its netlist and SPEF. The ports and their protocols are in the
 interface specification, and the plan, budgets and floorplan are in the
 specification.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the configuration registers and nothing else. Its ``ID``
+reads 0x4B460002, and a read of a counter clears it, so that reads in a row
+lose no event (interface specification, Registers). The block is release
+1.0's routed layout with the configuration link's new logic put in by an ECO:
+the outline, the pins and their order, the clock tree, the scan chains and
+the place of every cell that stays are unchanged.
+
+=======  ==================  ===========================================================
+address  name                1.0 (``ID`` 0x4B460001) and 1.1 (``ID`` 0x4B460002)
+=======  ==================  ===========================================================
+0x00     ``ID``              0x4B460001 in 1.0, 0x4B460002 in 1.1
+0x01     ``CONTROL``         as in 1.0
+0x02     ``FRAMES``          1.0: cleared by a write; 1.1: cleared by a read or a write
+0x03     ``FRAME_ERRORS``    as ``FRAMES``
+0x04     ``INNER_FAILS``     as ``FRAMES``
+0x05     ``OUTER_FIXES``     as ``FRAMES``
+0x06     ``STALE_DROPS``     as ``FRAMES``
+0x07     ``SCRATCH``         as in 1.0
+=======  ==================  ===========================================================
+
+``make eco-views`` writes release 1.1's views into
+``build/kosrae_fec_eco/views`` from the ECO's final database, with the same
+scripts as release 1.0's. Against release 1.0's views:
+
+=========================  ==================================================================
+view                       1.1 against 1.0
+=========================  ==================================================================
+``kosrae_fec.lef``         byte-identical
+``scan_chains.txt``        byte-identical: the ECO keeps every flip-flop and chain
+``kosrae_fec.gds``         changed: the configuration link's new cells and the rerouted wires
+``kosrae_fec.v``           changed: 641 cells removed and 766 added, all of them in the
+                           next-state logic of the counters and of two bits of the held
+                           read word
+``kosrae_fec.spef``        changed with the wiring
+``kosrae_fec_ss.lib``,     changed: each arc is characterized again from the new netlist
+``kosrae_fec_ff.lib``      and parasitics
+``kosrae_fec.sdc``,        changed only in the register that ``-reference_pin`` names: the
+``kosrae_fec_shift.sdc``   register nearest the mean clock arrival is another bit of the same
+                           bank entry, since the arrivals moved by a fraction of a picosecond
+=========================  ==================================================================
+
+A chip that integrated release 1.0 takes release 1.1 by replacing the views,
+with no change of floorplan, bumps or routing over the block. Read back as
+below (``make eco-read-views``, on the views of the working build's ECO, which
+release run S19 rebuilt byte for byte), the two releases differ at the ports
+only in the outputs:
+
+===============================  =================  =================
+read-back at SS                  release 1.0        release 1.1
+===============================  =================  =================
+flat worst setup                 +44.73 ps          +14.93 ps
+flat worst hold (FF)             +14.32 ps          +14.32 ps
+view minimum period              844.31 ps          874.30 ps
+payload clock to output          485.8 to 691.0 ps  485.8 to 717.4 ps
+configuration clock to output    502.1 to 583.0 ps  502.1 to 599.4 ps
+payload output setup slack       +154.9 ps          +127.2 ps
+configuration output setup       +144.3 ps          +127.2 ps
+slack
+===============================  =================  =================
+
+The flat worst setup is the counter increment that the ECO rebuilt (sign-off
+reads +23.1 ps). The outputs are slower because the reset register
+``rst_q2`` drives one more inverter, which feeds the reset of the new
+counter logic. Its output also gates every ready and valid output through
+the port-open signal, and the output slacks, counted from the reference
+register, stay above 127 ps. Timed on the routed netlists at SS, the worst
+path to ``cfg_out_valid`` starts at the link's ``out_valid`` register in
+release 1.0 and at ``rst_q2`` in release 1.1, whose first inverter takes
+56 ps there.
+
 Views
 -----
 
