@@ -265,6 +265,10 @@ Configuration link
 
 The link parses request packets, reads and writes the registers, and returns
 one response packet per request, in order. The counters are in this unit.
+Release 1.0 (``ID`` 0x4B460001) clears a counter on a write, and release 1.1
+(``ID`` 0x4B460002) on a read as well, keeping an event of the read's own
+cycle as the first count of the new value. The interface specification gives
+both rules.
 
 Memories
 --------
