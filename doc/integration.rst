@@ -218,8 +218,10 @@ eleven, most of it the clock pin's energy) and each SRAM's estimate for one
 access per cycle (6 mW per 256x256 and 1.5 mW per 256x32 macro, 48 mW), so the
 SRAMs count 83.1 mW. The block's static drop from the landing straps to the
 rails is 1.00% of 0.63 V (6.31 mV) at that power and 1.25% (7.89 mV, VSS) at
-1.25 times it, against 3% per rail. ``runs/ir_map.png`` maps the drop at 1.25
-times the power, rail by rail. The drop in the bumps and the package is not
+1.25 times it, against 3% per rail. Release 1.1 gives the same figures to
+the 0.01 mV (release run S19). ``runs/ir_map.png`` maps release 1.1's drop at
+1.25 times the power, rail by rail, with its scale and the note that it rests
+on the SRAM power estimates. The drop in the bumps and the package is not
 included, and every drop figure rests on the SRAM power estimates.
 
 Clock, reset and timing

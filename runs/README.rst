@@ -275,6 +275,37 @@ routing.
      - 0
      - 85,605 / 59% (104,472 routed logic cells)
      - ``r9_channel.rst``, ``s18_release.rst``
+   * - E1a
+     - working tree on 91681c9: the ECO without repair
+     - ECO routed
+     - -9.65 (ECO stage, extracted)
+     - -27.8 (ECO stage)
+     - +14.3 (ECO stage, extracted)
+     - not recorded
+     - 0
+     - 85,959 synthesized; 641 cells removed, 765 added
+     - ``e1_counter_eco.rst``
+   * - E1
+     - working tree on 91681c9 and 873fe21: setup repair of the new cells, 15 ps margin
+     - ECO routed; sign-off W1 and W2 in the working build (every check PASS, figures recorded)
+     - +23.1 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - not recorded
+     - 0
+     - 85,959 synthesized / 59% (104,597 routed logic cells); 641 removed, 766 added
+     - ``e1_counter_eco.rst``
+   * - S19
+     - 4b957a7
+     - ``make signoff`` from an empty build folder: release 1.0 (R9) rebuilt byte for byte and
+       release 1.1 (E1) built on it, SIGNOFF PASS for both, every own check passing
+     - +52.4 (1.0), +23.1 (1.1), sign-off
+     - 0
+     - +14.4 (1.0), +14.4 (1.1), sign-off
+     - 0 / 0 (release 1.0's routing)
+     - 0
+     - 104,472 (1.0) and 104,597 (1.1) routed logic cells / 59%
+     - ``s19_release.rst``
 
 Runs of the bench alone build no layout and stand outside the table. Q1
 (commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,

@@ -51,7 +51,8 @@ increment, a chain of 17 OR gates from ``counter[3][1]`` to
     -9.7   slack (VIOLATED)
 
 The stage therefore repairs the new cells after a first route, with every
-cell of release 1.0 held. Three settings were tried:
+cell of release 1.0 held. It takes 48 s on eight threads, of which the two
+detailed routes take 4.7 and 2.6 s. Three settings were tried:
 
 =======================================  ===========  =======  ======  ============
 repair                                   new buffers  resized  hold    worst setup
@@ -107,6 +108,7 @@ port registers from the mean arrival   13.3 ps            13.3 ps
 mean clock arrival and skew at SS      373.0, 41.1 ps     373.1, 41.1 ps
 power of the workload                  119.1 mW           119.1 mW
 static drop, workload                  1.00% (6.31 mV)    1.00% (6.31 mV)
+static drop, 1.25 times the workload   1.252% (7.89 mV)   1.252% (7.89 mV)
 routed logic cells, cell area          104,472,           104,597,
                                        16,040 um2         16,050 um2
 wire                                   987,567 um         989,985 um
