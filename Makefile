@@ -22,7 +22,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-link-mutants eco-picture eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
+.PHONY: scan-eco scan-removed scan-gds scan-views scan-equiv scan-check-floorplan scan-check-scan scan-check-xprop-netlist scan-check-vt scan-check-clock scan-check-ir scan-check-views scan-read-views scan-check-targets eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-link-mutants eco-picture eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
 
 all: gds views
 
@@ -239,6 +239,7 @@ ci:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench,mutants,coverage
 	$(MAKE) eco-source
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --only lock,design,bench
+	signoff run $(SCAN_CONFIG) $(SIGNOFF_FLAGS) --only lock,design
 	python3 -m unittest discover -s model
 	python3 -m unittest discover -s $(ECO_SRC)/model
 	$(MAKE) check-xprop
@@ -252,12 +253,14 @@ ci:
 	$(MAKE) check-scan
 	$(MAKE) check-vt
 
-# release 1.0 and the eco of release 1.1 from the RTL to GDS, then sign-off of both at the release bars
-# and the project's own checks on both
-signoff: all eco-gds eco-views
+# release 1.0, the eco of release 1.1 and the re-stitch of release 1.2 from the RTL to GDS, then sign-off
+# of each at the release bars and the project's own checks on each
+signoff: all eco-gds eco-views scan-gds scan-views
 	signoff run $(CONFIG) --release $(SIGNOFF_FLAGS) || true
 	signoff run $(ECO_CONFIG) --release $(SIGNOFF_FLAGS) || true
-	status=0; scripts/verdicts.sh $(BUILD) || status=1; scripts/verdicts_eco.sh $(ECO_BUILD) || status=1; exit $$status
+	signoff run $(SCAN_CONFIG) --release $(SIGNOFF_FLAGS) || true
+	status=0; scripts/verdicts.sh $(BUILD) || status=1; scripts/verdicts_eco.sh $(ECO_BUILD) || status=1; \
+	  scripts/verdicts_scan.sh $(SCAN_BUILD) || status=1; exit $$status
 
 # release 1.1: the change of the configuration registers as an ECO on release 1.0's routed database.
 # The patches of eco/ are applied to a copy of the sources, and the copy's design.json names its own files.
@@ -415,6 +418,119 @@ eco-read-views: $(ECO_BUILD)/views/$(TOP).lef $(ECO_BUILD)/views/$(TOP)_ss.lib $
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_BUILD)/views CHECK_DIR=$(ECO_BUILD)/check/views THREADS=4 \
 	    sta -no_init -exit scripts/read_timing_views.tcl || exit 1; \
 	done
+
+# release 1.2: the scan chains re-stitched by clock leaf as an ECO on release 1.1's routed database. The
+# function is release 1.1's, so its patched sources and synthesis serve as the reference.
+SCAN_BUILD := build/$(TOP)_scan
+SCAN_CONFIG := signoff/$(TOP)_scan.toml
+SCAN_REPORT := build/signoff/$(TOP)-scan/report.json
+SCAN_CHAINS := $(SCAN_BUILD)/final/scan_chains.txt
+
+scan-eco: $(SCAN_BUILD)/final/$(TOP).odb
+
+$(SCAN_BUILD)/final/inputs.sha: $(ECO_BUILD)/final/$(TOP).odb $(BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$(ECO_BUILD)/final/$(TOP).odb $(BUILD)/place/scan_chains.txt constraints/func.sdc flow/eco_scan.tcl,$(PNR))
+
+$(SCAN_BUILD)/final/$(TOP).odb $(SCAN_BUILD)/final/$(TOP).def $(SCAN_CHAINS) &: $(SCAN_BUILD)/final/inputs.sha
+	rm -f $(SCAN_BUILD)/final/$(TOP).v
+	ECO_START=$(ECO_BUILD) ECO_BUILD=$(SCAN_BUILD) ECO_CHAINS=$(BUILD)/place/scan_chains.txt SDC_FILE=constraints/func.sdc \
+	  THREADS=$(PNR_THREADS) $(PNR) -log $(SCAN_BUILD)/final/eco.log flow/eco_scan.tcl
+
+$(SCAN_BUILD)/final/$(TOP).v: $(SCAN_BUILD)/final/$(TOP).odb
+	@test -f $@ || { echo "$@: the stage wrote no netlist" >&2; exit 1; }
+
+# the removed cells, as the [frozen] exceptions of the sign-off configuration
+scan-removed: $(SCAN_BUILD)/final/$(TOP).odb
+	python3 scripts/eco_removed.py --changes $(SCAN_BUILD)/final/eco_changes.txt --out signoff/$(TOP)_scan.removed.toml \
+	  --what $$'the buffers and\n# inverters of the old scan hops'
+
+scan-gds: $(SCAN_BUILD)/final/$(TOP).gds
+
+$(SCAN_BUILD)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(GDS_LEFS) --reference-dir $(@D) --map-files
+
+$(SCAN_BUILD)/final/$(TOP).gds: $(SCAN_BUILD)/final/$(TOP).def $(SCAN_BUILD)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram7_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) \
+	  -rd in_def=$< -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+
+# hand-off views of release 1.2, with the new chain list
+scan-views: $(SCAN_BUILD)/views/$(TOP).lef $(SCAN_BUILD)/views/$(TOP)_ss.lib $(SCAN_BUILD)/views/$(TOP)_ff.lib \
+  $(SCAN_BUILD)/views/$(TOP).gds $(SCAN_BUILD)/views/$(TOP)_shift.sdc $(SCAN_BUILD)/views/scan_chains.txt
+
+$(SCAN_BUILD)/views/inputs.sha: $(SCAN_BUILD)/final/$(TOP).odb FORCE
+	$(call stamp,$< constraints/func.sdc flow/setup.tcl flow/views.tcl,$(PNR))
+
+$(SCAN_BUILD)/views/$(TOP).lef: $(SCAN_BUILD)/views/inputs.sha
+	BUILD_DIR=$(SCAN_BUILD) SDC_FILE=constraints/func.sdc THREADS=$(PNR_THREADS) $(PNR) -log $(@D)/views.log flow/views.tcl
+
+$(SCAN_BUILD)/views/$(TOP)_%.lib: $(SCAN_BUILD)/views/$(TOP).lef flow/views_corner.tcl
+	BUILD_DIR=$(SCAN_BUILD) VIEW_CORNER=$* THREADS=$(PNR_THREADS) $(PNR) -log $(@D)/corner_$*.log flow/views_corner.tcl
+
+$(SCAN_BUILD)/views/$(TOP)_shift.sdc: $(SCAN_BUILD)/views/$(TOP).lef flow/views_shift.tcl constraints/shift.sdc
+	BUILD_DIR=$(SCAN_BUILD) SDC_FILE=constraints/shift.sdc THREADS=$(PNR_THREADS) $(PNR) -log $(@D)/shift.log \
+	  flow/views_shift.tcl
+
+$(SCAN_BUILD)/views/$(TOP).gds: $(SCAN_BUILD)/final/$(TOP).gds
+	cp $< $@
+
+$(SCAN_BUILD)/views/scan_chains.txt: $(SCAN_CHAINS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# equivalence of the re-stitched netlist with release 1.1's patched RTL
+scan-equiv: $(SCAN_BUILD)/equiv/final.pass
+
+$(SCAN_BUILD)/equiv/final.sha: $(SCAN_BUILD)/final/$(TOP).v $(ECO_BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$< $(ECO_BUILD)/synth/inputs.sha $(EQUIV_SCRIPT),$(EQUIV) $(PARAMETERS))
+
+$(SCAN_BUILD)/equiv/final.pass: $(SCAN_BUILD)/equiv/final.sha
+	rm -f $@
+	$(EQUIV) -out $(SCAN_BUILD)/equiv/final -netlist $(SCAN_BUILD)/final/$(TOP).v \
+	  -stages $(ECO_BUILD)/synth/stages -top $(TOP) -parameters "$(PARAMETERS)" -- $(ECO_RTL) \
+	  2>&1 | tee $(SCAN_BUILD)/equiv/final.log
+	cp $< $@
+
+# the project's own checks on release 1.2
+scan-check-floorplan: $(SCAN_BUILD)/final/$(TOP).def
+	python3 scripts/check_floorplan.py --build $(BUILD) --place $< --chains $(SCAN_CHAINS)
+
+scan-check-scan: $(SCAN_BUILD)/final/$(TOP).v
+	python3 scripts/check_scan.py --netlist $< --chains $(SCAN_CHAINS) --out build/checks/scan_scan
+
+scan-check-xprop-netlist: $(SCAN_BUILD)/final/$(TOP).v $(ECO_SRC)/design.json
+	python3 scripts/check_xprop.py --netlist-only --design $(ECO_SRC)/design.json --netlist $< \
+	  --out build/checks/scan_xprop_final_unknown
+	python3 scripts/check_xprop.py --netlist-only --design $(ECO_SRC)/design.json --flops-seed 1 --netlist $< \
+	  --out build/checks/scan_xprop_final
+
+scan-check-vt: $(SCAN_BUILD)/final/$(TOP).def
+	python3 scripts/check_vt_mix.py --def $<
+
+scan-check-clock: $(SCAN_BUILD)/final/$(TOP).odb
+	mkdir -p $(SCAN_BUILD)/check
+	BUILD_DIR=$(SCAN_BUILD) SDC_FILE=constraints/func.sdc CHECK_DIR=$(SCAN_BUILD)/check THREADS=$(PNR_THREADS) \
+	  $(PNR) -log $(SCAN_BUILD)/check/clock_tree.log scripts/check_clock_tree.tcl
+
+scan-check-ir:
+	python3 scripts/check_ir.py --report $(SCAN_REPORT) --out $(SCAN_BUILD)/ir
+
+scan-check-views: $(SCAN_BUILD)/views/$(TOP)_ss.lib $(SCAN_BUILD)/views/$(TOP)_ff.lib
+	python3 scripts/check_views.py --build $(SCAN_BUILD)
+
+scan-read-views: $(SCAN_BUILD)/views/$(TOP).lef $(SCAN_BUILD)/views/$(TOP)_ss.lib $(SCAN_BUILD)/views/$(TOP)_ff.lib
+	mkdir -p $(SCAN_BUILD)/check/views
+	VIEWS_DIR=$(SCAN_BUILD)/views CHECK_DIR=$(SCAN_BUILD)/check/views openroad -exit -no_init scripts/read_abstract.tcl
+	for corner in ss ff; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(SCAN_BUILD)/views CHECK_DIR=$(SCAN_BUILD)/check/views THREADS=4 \
+	    sta -no_init -exit scripts/read_timing_views.tcl || exit 1; \
+	done
+
+# the targets of release 1.2 against release 1.1's layout and sign-off report
+scan-check-targets: $(SCAN_BUILD)/final/$(TOP).def
+	python3 scripts/check_restitch.py --def $< --report $(SCAN_REPORT) --start-report $(ECO_REPORT)
 
 # protocol models, outside CI
 -include model/murphi/model.mk

@@ -11,7 +11,9 @@ added the rows R2-1 to R2-3, and the protocol models added M-1 to M-4, each a
 trace that they found against the rules as first written. The register change
 of release 1.1 added E-1 to E-6: its cases were worked through the interface
 specification as revision 2 states it, each against the rules of both
-revisions.
+revisions. The scan re-stitch of release 1.2 added SR-1 to SR-5 from a
+reading of its plan, and SR-6 to SR-8, hazards of the plan worked through it
+before the ECO's first run.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +267,92 @@ revisions.
      - ``ID`` tells the revisions apart (0x4B460001, 0x4B460002), and the
        interface specification gives both rules under their values.
      - bench ``overload`` and ``chase`` (``ID`` read between counter reads)
+   * - SR-1
+     - Ordering by leaf changes the successor of nearly every flip-flop, so
+       about 19,900 output nets lose one scan load and gain another, and
+       sign-off counted 1.67 changed nets per touched net in release 1.1's
+       ECO. Goals bounded from 1,550 leaf crossings and 8,346 removed cells
+       fall short by ten times, and could not be widened after the first run.
+     - high
+     - The goals come from a trial of the ECO stage in the working build,
+       set before the first sign-off run of the ECO: 7,757 cells removed, 37
+       added, 20,198 nets with changed pins and 27,567 with changed wiring,
+       neighbours included, with the margins stated in the configuration.
+     - the goals check of ``signoff/kosrae_fec_scan.toml``
+   * - SR-2
+     - Hold repaired before the reroute rests on the route estimate, which
+       read hold 30 ps better than extraction at FF in release 1.0. A
+       crossing hop left at 0 to +10 ps on the estimate reads negative at
+       sign-off, against release 1.1's +14.4 ps.
+     - high
+     - The ECO stage reroutes, extracts, and pads each scan input under
+       6 ps of hold at SS, TT or FF with delay cells beside its flip-flop,
+       then reroutes and extracts again until none is under.
+     - sign-off hold at SS, TT and FF in both modes; the ECO stage's hold
+       rounds (record E2)
+   * - SR-3
+     - Release 1.1's worst setup path (+23.1 ps) is the configuration
+       counter's increment, launched by a scan flip-flop's ``QN``. A scan
+       branch a few um longer on that net costs about 1.2 ps per um at SS and
+       takes the slack below the +23.1 ps floor.
+     - medium
+     - Flip-flops that launch paths within 30 ps of the worst slack keep
+       their successor and the hop between them as it is, so that their
+       output nets keep their wires. The ECO stage finds them on its own
+       extracted timing of the start (12 in release 1.1).
+     - sign-off setup at SS; the setup goal of the ECO's configuration;
+       ``make scan-check-targets``
+   * - SR-4
+     - In ``shift`` each chain's first and last flip-flop are the port
+       registers of ``scan_in`` and ``scan_out``, held to 30 ps from the mean
+       clock arrival. Ends chosen by tree order can land in the latest gated
+       leaves, about 30 ps from the mean.
+     - medium
+     - Each chain keeps today's first and last flip-flop (within 13.3 ps),
+       and the gate at each ``scan_out`` stays.
+     - sign-off port skew in ``shift``; ``make scan-check-targets`` (30 ps in
+       both modes)
+   * - SR-5
+     - A new full layout that orders chains only after the tree has no
+       chains at placement, where CI's floorplan and scan checks run, so CI
+       fails.
+     - low
+     - A new layout stitches by strip at placement and re-stitches by leaf
+       right after the tree, before the tree stage's hold repair. Releases
+       1.0 to 1.2 keep release 1.0's flow, which stitches by strip, so the
+       rule waits for the next full layout.
+     - CI's placed-design checks (floorplan, scan shift)
+   * - SR-6
+     - A hop joins flip-flops behind different clock gates. In ``shift``
+       every gate passes the clock, since ``scan_en`` drives their test
+       enables, but the flow's timing passes no edge through a gate whose
+       test enable is held at 1 and leaves those flip-flops untimed. In
+       ``func`` a gate can stop the capturing flip-flop's clock while the
+       launching one runs.
+     - medium
+     - The ECO stage times every scan input in ``func``, where the gates'
+       enables are free and each gate adds the delay it adds in ``shift``.
+       In ``func`` the scan input is deselected, so a stopped capture clock
+       changes no state. The tree order keeps a gate's leaves together: 294
+       hops cross a gate's boundary, against 7,467 before.
+     - sign-off hold in ``shift`` at SS, TT and FF; ``make
+       scan-check-scan`` (shift through every chain of the routed netlist)
+   * - SR-7
+     - A flip-flop's position parity changes with the new order, so its
+       ``QN`` holds the complement of what release 1.1's chain list gives
+       for it. Patterns written for the old list load 9,910 of the 19,882
+       flip-flops inverted.
+     - medium
+     - The ECO stage writes a new chain list with each flip-flop's inversion
+       against ``scan_in``, and it is release 1.2's hand-off view. Chain
+       lengths and the inversion at each ``scan_out`` stay as they were.
+     - ``make scan-check-scan`` with the new list; the fault
+       ``chain_list_stale`` (the old list on the new netlist must fail)
+   * - SR-8
+     - The analysis times a scan input's hold in ``func`` too, with
+       ``scan_en`` low: release 1.1's worst ``func`` hold at FF is a scan
+       input. A hop that meets hold in ``shift`` alone still fails sign-off.
+     - medium
+     - The ECO stage's hold rounds read each scan input's worst hold over
+       SS, TT and FF on the ``func`` constraints.
+     - sign-off hold in ``func`` at SS, TT and FF

@@ -457,7 +457,7 @@ def check_chains(layout, outputs, chain_file, failures):
         inverted = False
         while net in driver:
             master = layout.components[driver[net]][0]
-            if not re.match(r"(BUF|INV|CKINV)", master):
+            if not re.match(r"(BUF|HB|INV|CKINV)", master):
                 break
             inverted ^= master.startswith(("INV", "CKINV"))
             net = net_of.get((driver[net], "A"))

@@ -10,6 +10,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--changes", default="build/kosrae_fec_eco/final/eco_changes.txt")
     parser.add_argument("--out", default="signoff/kosrae_fec_eco.removed.toml")
+    parser.add_argument("--what", default="the old next-state\n# logic of the changed registers",
+                        help="what the removed cells were, for the file's header")
     args = parser.parse_args()
 
     removed = []
@@ -24,8 +26,7 @@ def main():
         sys.exit(f"eco_removed: {args.changes} lists no removed cell")
 
     with open(args.out, "w") as handle:
-        handle.write("# written by scripts/eco_removed.py from the eco stage's list of changes: the old next-state\n")
-        handle.write("# logic of the changed registers, which the eco removes\n")
+        handle.write(f"# written by scripts/eco_removed.py from the eco stage's list of changes: {args.what}, which the eco removes\n")
         handle.write("[frozen]\nexcept = [\n")
         for name in removed:
             escaped = name.replace("\\", "\\\\").replace('"', '\\"')
