@@ -22,7 +22,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: scan-eco scan-removed scan-gds scan-views scan-equiv scan-check-floorplan scan-check-scan scan-check-xprop-netlist scan-check-vt scan-check-clock scan-check-ir scan-check-views scan-read-views scan-check-targets eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-link-mutants eco-picture eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
+.PHONY: scan-picture scan-eco scan-removed scan-gds scan-views scan-equiv scan-check-floorplan scan-check-scan scan-check-xprop-netlist scan-check-vt scan-check-clock scan-check-ir scan-check-views scan-read-views scan-check-targets eco-source eco-synth eco eco-gds eco-views eco-equiv eco-check-floorplan eco-check-scan eco-check-xprop eco-check-xprop-netlist eco-check-vt eco-check-clock eco-link-mutants eco-picture eco-check-ir eco-check-views eco-read-views all synth floorplan pdn place cts route final gds picture pictures views signoff ci check equiv early check-scan check-xprop check-xprop-netlist check-vt check-clock check-ir check-views report-clock count-cells read-views cases test probe clean FORCE
 
 all: gds views
 
@@ -527,6 +527,13 @@ scan-read-views: $(SCAN_BUILD)/views/$(TOP).lef $(SCAN_BUILD)/views/$(TOP)_ss.li
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(SCAN_BUILD)/views CHECK_DIR=$(SCAN_BUILD)/check/views THREADS=4 \
 	    sta -no_init -exit scripts/read_timing_views.tcl || exit 1; \
 	done
+
+# the cells that the re-stitch removed and added, over release 1.1's layout
+scan-picture: $(SCAN_BUILD)/final/$(TOP).def $(ECO_BUILD)/final/$(TOP).def
+	python3 scripts/draw_units.py --def $< --start $(ECO_BUILD)/final/$(TOP).def \
+	  --changes $(SCAN_BUILD)/final/eco_changes.txt --title "Release 1.2 scan re-stitch on release 1.1's routed layout" \
+	  --lef $(GDS_LEFS) --height 1000 --out $(SCAN_BUILD)/final/units_scan.png
+	cp $(SCAN_BUILD)/final/units_scan.png runs/scan_cells.png
 
 # the targets of release 1.2 against release 1.1's layout and sign-off report
 scan-check-targets: $(SCAN_BUILD)/final/$(TOP).def

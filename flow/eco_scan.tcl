@@ -495,8 +495,10 @@ while {[llength $candidates]} {
 puts "eco: [llength $removed] buffers and inverters removed from the old hops"
 
 # the new hops. A hop longer than the limit gets a buffer beside its launching flop, so that the
-# launching net keeps a short branch.
+# launching net keeps a short branch, and a repeater every 200 um after it: the first sign-off of the
+# re-stitch read 390 ps of slew at SS at the end of an unrepeated hop of 328 um.
 set hop_limit [expr {60 * $dbu}]
+set repeater_span [expr {200 * $dbu}]
 set hop_master [$db findMaster BUFx4_ASAP7_75t_R]
 set added [dict create]
 set hop_count 0
@@ -517,23 +519,30 @@ dict for {chain flops} $new_chains {
     }
     set net [output_net $launch QN]
     dict set touched [$net getName] 1
-    if {[distance $launch $capture] > $hop_limit} {
-      set buffer [odb::dbInst_create $block $hop_master "scan_hop_buffer_$hop_count"]
-      set branch [odb::dbNet_create $block "scan_hop_$hop_count"]
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      $buffer setLocation {*}[centre $launch]
-      $buffer setPlacementStatus PLACED
-      dict set added [$buffer getName] hop
-      dict set touched [$branch getName] 1
-      set net $branch
-      incr hop_count
+    set length [distance $launch $capture]
+    if {$length > $hop_limit} {
+      lassign [centre $launch] x0 y0
+      lassign [centre $capture] x1 y1
+      set repeaters [expr {($length - 1) / $repeater_span}]
+      for {set index 0} {$index <= $repeaters} {incr index} {
+        set buffer [odb::dbInst_create $block $hop_master "scan_hop_buffer_$hop_count"]
+        set branch [odb::dbNet_create $block "scan_hop_$hop_count"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        dict set added [$buffer getName] hop
+        dict set touched [$branch getName] 1
+        set net $branch
+        incr hop_count
+      }
     }
     [$capture findITerm SI] connect $net
   }
 }
 global_connect
-puts "eco: $hop_count long hops buffered"
+puts "eco: $hop_count buffers on long hops"
 
 # only the given cells move: every other cell is locked while they are legalized
 proc legalize {movable} {
@@ -651,6 +660,13 @@ if {[llength $misses]} {
   error "eco: [llength $misses] scan inputs still miss hold after the last round"
 }
 
+# slew and load of the new wires, which the last round's extraction times
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+puts $electrical
+if {[string match "*VIOLATED*" $electrical]} {
+  error "eco: slew or capacitance over its limit after the hold rounds"
+}
+
 # fill every row again, so that each n-well reaches a tap
 filler_placement [concat {*}[lmap vt $vts {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
@@ -686,7 +702,7 @@ puts $report "# cells removed: [llength $removed], buffers and inverters of the 
 foreach cell $removed {
   puts $report "removed [lindex $cell 0] [lindex $cell 1]"
 }
-puts $report "# cells added: [dict size $added], $hop_count buffers of long hops and $hold_count hold cells"
+puts $report "# cells added: [dict size $added], $hop_count buffers on long hops and $hold_count hold cells"
 dict for {name kind} $added {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y

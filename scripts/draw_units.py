@@ -160,7 +160,7 @@ def read_changes(path):
                 rerouted += 1
                 continue
             position = None
-            if words[0] == "added" and len(words) == 5:
+            if words[0] == "added" and len(words) in (5, 6):
                 try:
                     position = (float(words[3]), float(words[4]))
                 except ValueError:
