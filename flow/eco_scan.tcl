@@ -708,9 +708,28 @@ dict for {name kind} $added {
   lassign [$inst getLocation] x y
   puts $report "added $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $kind"
 }
-puts $report "# nets rerouted: [dict size $rerouted], each net that gained or lost a pin"
+# a rerouted net's kind by its driver: a flop's output, a new hop cell, or a kept cell whose output lost
+# an old hop
+set net_kinds [dict create]
 foreach name [lsort [dict keys $rerouted]] {
-  puts $report "rerouted $name"
+  set net [$block findNet $name]
+  set source [driver $net]
+  set cell [expr {$source eq "NULL" ? "" : [[$source getInst] getName]}]
+  if {$cell ne "" && [string match SDFH* [[[$source getInst] getMaster] getName]]} {
+    set kind flop_output
+  } elseif {[dict exists $added $cell]} {
+    set kind [dict get $added $cell]
+  } else {
+    set kind old_hop
+  }
+  dict lappend net_kinds $kind $name
+}
+set counts [lmap {kind names} $net_kinds {expr {"[llength $names] $kind"}}]
+puts $report "# nets rerouted: [dict size $rerouted], each net that gained or lost a pin ([join $counts {, }])"
+dict for {kind names} $net_kinds {
+  foreach name $names {
+    puts $report "rerouted $name $kind"
+  }
 }
 close $report
 puts "eco: [llength $removed] cells removed, [dict size $added] added, [dict size $rerouted] nets rerouted"

@@ -156,7 +156,7 @@ def read_changes(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if words[0] == "rerouted" and len(words) == 2:
+            if words[0] == "rerouted" and len(words) in (2, 3):
                 rerouted += 1
                 continue
             position = None
