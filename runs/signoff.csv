@@ -25,3 +25,16 @@ kosrae_fec-eco,setup_slack_ns,0.023084
 kosrae_fec-eco,synth_cells,85959
 kosrae_fec-eco,timed_endpoints,84250
 kosrae_fec-eco,wire_length_um,989985
+kosrae_fec-scan,bench_cycles_per_codeword,2
+kosrae_fec-scan,cell_area_um2,15443
+kosrae_fec-scan,core_area_um2,62981.9
+kosrae_fec-scan,die_area_um2,65215.8
+kosrae_fec-scan,excepted_endpoints,0
+kosrae_fec-scan,exceptions,3
+kosrae_fec-scan,hold_slack_ns,0.006082
+kosrae_fec-scan,period_ns,0.889
+kosrae_fec-scan,power_mw,118.89
+kosrae_fec-scan,setup_slack_ns,0.023537
+kosrae_fec-scan,synth_cells,85959
+kosrae_fec-scan,timed_endpoints,84250
+kosrae_fec-scan,wire_length_um,1.01939e+06
