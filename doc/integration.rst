@@ -82,6 +82,66 @@ path to ``cfg_out_valid`` starts at the link's ``out_valid`` register in
 release 1.0 and at ``rst_q2`` in release 1.1, whose first inverter takes
 56 ps there.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the order of the scan chains and nothing else. The block
+is release 1.1's routed layout with the chains re-stitched by an ECO, so that
+each chain takes the flip-flops of one leaf of the clock tree in a row and goes
+from leaf to leaf in the tree's order. The buffers and inverters that the
+hold repair had put on the old hops between leaves are removed. The function,
+the ports, the outline, the pins and their order, the clock tree and the
+place of every cell that stays are release 1.1's.
+
+For the chip's scan the chains keep their ports, their lengths (1,242 or
+1,243), their first and last flip-flop and the inversion from ``scan_in`` to
+``scan_out``. The flip-flops between the ends are in a new order, and 9,910
+of the 19,882 sit at a position of the other parity, so that their output
+holds the complement of what release 1.1's list gives for them. Patterns
+written for release 1.1 must be written again from release 1.2's
+``scan_chains.txt``.
+
+``make scan-views`` writes release 1.2's views into
+``build/kosrae_fec_scan/views``. Against release 1.1's:
+
+=========================  ==================================================================
+view                       1.2 against 1.1
+=========================  ==================================================================
+``kosrae_fec.lef``         byte-identical
+``scan_chains.txt``        changed: the new order, with each flop's inversion
+``kosrae_fec.gds``         changed: the removed hop cells and the rerouted scan wires
+``kosrae_fec.v``           changed: 7,757 buffers and inverters removed, 44 buffers on long
+                           hops and 3 hold cells added, every scan input rewired
+``kosrae_fec.spef``        changed with the wiring
+``kosrae_fec_ss.lib``,     changed: each arc is characterized again from the new netlist
+``kosrae_fec_ff.lib``      and parasitics
+``kosrae_fec.sdc``,        changed only in the register that ``-reference_pin`` names
+``kosrae_fec_shift.sdc``
+=========================  ==================================================================
+
+Read back as below (``make scan-read-views`` on the working build's views),
+the ports' windows moved by up to 9 ps:
+
+===============================  =================  =================
+read-back at SS                  release 1.1        release 1.2
+===============================  =================  =================
+flat worst setup                 +14.93 ps          +14.97 ps
+flat worst hold (FF)             +14.32 ps          +6.34 ps
+view minimum period              874.30 ps          874.25 ps
+payload clock to output          485.8 to 717.4 ps  478.4 to 724.2 ps
+configuration clock to output    502.1 to 599.4 ps  488.7 to 608.0 ps
+payload output setup slack       +127.2 ps          +121.5 ps
+configuration output setup       +127.2 ps          +119.6 ps
+slack
+LLR input setup slack            +176.2 ps          +182.0 ps
+===============================  =================  =================
+
+The worst hold is now a padded scan input, which the ECO held to 6 ps on its
+own extraction. Each output flip-flop's output net was routed again with its
+new scan branch, and the outputs' clock to output rose by up to 9 ps. The
+mean clock arrival at SS, from which the port windows count, moved from 374.0
+to 374.6 ps on the project's own extraction.
+
 Views
 -----
 

@@ -442,7 +442,9 @@ shift   ``scan_clk``  10 ns       1 (case analysis)
 ======  ============  ==========  ===================================
 
 Every flip-flop is a scan flip-flop without asynchronous reset, in sixteen
-chains stitched by placement. ``scan_en`` enables every clock gate's test
+chains stitched by placement. Release 1.2 re-stitches them by leaf of the
+clock tree on release 1.1's routed layout, as an ECO that keeps each chain's
+ports, length and end flip-flops. ``scan_en`` enables every clock gate's test
 input and gates each ``scan_out``, so that the scan outputs are 0 in
 ``func``. Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind the
 ``clock_gate`` wrapper.

@@ -306,6 +306,17 @@ routing.
      - 0
      - 104,472 (1.0) and 104,597 (1.1) routed logic cells / 59%
      - ``s19_release.rst``
+   * - E2
+     - working tree on b9df779: re-stitch by clock leaf, trials 1 and 2; sign-off W3 of trial 2
+     - ECO routed; W3 in the working build: 29 passed, electrical failed at two scan inputs at the
+       ends of long hops, record not yet written
+     - +23.5 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 108 in the incremental global route, settled in the same call
+     - 0
+     - 96,877 routed logic cells / 58%; 7,757 removed, 37 added
+     - ``e2_scan_restitch.rst``
 
 Runs of the bench alone build no layout and stand outside the table. Q1
 (commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,
