@@ -317,6 +317,18 @@ routing.
      - 0
      - 96,877 routed logic cells / 58%; 7,757 removed, 37 added
      - ``e2_scan_restitch.rst``
+   * - S20
+     - 68cee63
+     - releases 1.0 and 1.1 rebuilt byte for byte and release 1.2 (E2 with repeaters) built from an
+       empty build folder; recording run and release-bar run of release 1.2, SIGNOFF PASS, every own
+       check of release 1.2 passing
+     - +23.5 (1.2, sign-off)
+     - 0
+     - +6.1 (1.2, sign-off)
+     - 108 in the re-stitch's incremental global route, settled in the same call
+     - 0
+     - 96,887 routed logic cells / 58%; 7,757 removed, 47 added
+     - ``s20_release.rst``
 
 Runs of the bench alone build no layout and stand outside the table. Q1
 (commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,
