@@ -1,9 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# release 1.0's routed database, and the fan-in cones of the patched rtl's changed registers
+# the routed database that the eco starts from, and the fan-in cones of the patched rtl's changed registers.
+# New cells and nets take a prefix of their own in each eco, since an eco can start from another's result.
 set start [setting ECO_START build/$design]
 set eco_build [setting ECO_BUILD build/${design}_eco]
 set cones_file [setting ECO_CONES $eco_build/cones/cones.tcl]
+set prefix [setting ECO_PREFIX eco]
 source $cones_file
 
 # port budgets count from the mean clock arrival once the tree is built
@@ -62,7 +64,7 @@ proc source_net {name pin} {
   }
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block "eco_[string map {. _ [ _ ] _} $name]_$pin"]
+    set net [odb::dbNet_create $::block "${::prefix}_[string map {. _ [ _ ] _} $name]_$pin"]
     $iterm connect $net
   }
   return $net
@@ -153,7 +155,7 @@ proc cone_net {key} {
     error "eco: a cone reads $kind $name, which the routed database does not pair"
   }
   if {![dict exists $::cone_nets $name]} {
-    set net_name "eco_[string map {. _} [string map {\\ {}} $name]]"
+    set net_name "${::prefix}_[string map {. _} [string map {\\ {}} $name]]"
     if {[$::block findNet $net_name] ne "NULL"} {
       error "eco: net $net_name exists already"
     }
@@ -166,9 +168,9 @@ dict for {name cell} $eco_cells {
   lassign $cell master_name pins
   set plain [string map {\\ {}} $name]
   if {[regexp {^(.*)\.([^.]*)$} $plain -> unit leaf]} {
-    set inst_name $unit.eco$leaf
+    set inst_name $unit.$prefix$leaf
   } else {
-    set inst_name eco$plain
+    set inst_name $prefix$plain
   }
   if {[$block findInst $inst_name] ne "NULL"} {
     error "eco: cell $inst_name exists already"
@@ -277,7 +279,7 @@ legalize $placed
 reroute $placed
 
 # synthesis sized the new cones without wires, so they are timed on the extracted wires and repaired.
-# Every cell of release 1.0 is held, so that only the new cells are resized and new buffers go in. Hold
+# Every cell of the start is held, so that only the new cells are resized and new buffers go in. Hold
 # is left alone: the new cones meet it, and the router's repair would pad endpoints all over the block
 # that meet it narrowly, which the eco has no reason to touch.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
