@@ -70,6 +70,55 @@ proc source_net {name pin} {
   return $net
 }
 
+# With ECO_TAP set, a cone input that a register drives through buffers and inverters is taken from the
+# net of that signal, at the register pin's polarity, whose driver lies nearest the changed registers. A
+# new branch on the register's own output net can cross the die and slow the register's other paths.
+set tap [setting ECO_TAP 0]
+set tap_x 0
+set tap_y 0
+foreach connection $eco_connections {
+  lassign [[dict get $sources [lindex $connection 0]] getLocation] x y
+  set tap_x [expr {$tap_x + $x / double([llength $eco_connections])}]
+  set tap_y [expr {$tap_y + $y / double([llength $eco_connections])}]
+}
+
+proc tap_net {net register} {
+  lassign [$register getLocation] x y
+  set best $net
+  set best_distance [expr {abs($x - $::tap_x) + abs($y - $::tap_y)}]
+  set work [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $work]} {
+    lassign [lindex $work 0] current polarity
+    set work [lrange $work 1 end]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV|HB)} $master]} {
+        continue
+      }
+      set next_polarity [expr {$polarity ^ [string match INV* $master]}]
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $::tap_x) + abs($y - $::tap_y)}]
+        if {!$next_polarity && $distance < $best_distance} {
+          set best [$out getNet]
+          set best_distance $distance
+        }
+        lappend work [list [$out getNet] $next_polarity]
+      }
+    }
+  }
+  return $best
+}
+
 # fill goes, and comes back once the new cells are placed
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -148,6 +197,9 @@ proc cone_net {key} {
   lassign $key kind name pin
   if {$kind eq "source"} {
     set net [source_net $name $pin]
+    if {$::tap} {
+      set net [tap_net $net [dict get $::sources $name]]
+    }
     dict set ::touched [$net getName] $net
     return $net
   }
