@@ -594,11 +594,11 @@ $(XFER_BUILD)/final/$(TOP).v: $(XFER_BUILD)/final/$(TOP).odb
 
 $(XFER_BUILD)/final/inputs.sha: $(SCAN_BUILD)/final/$(TOP).odb $(XFER_BUILD)/cones/cones.tcl FORCE
 	$(call stamp,$(SCAN_BUILD)/final/$(TOP).odb $(XFER_BUILD)/cones/cones.tcl constraints/func.sdc flow/setup.tcl \
-	  flow/eco_function.tcl,$(PNR) ECO_PREFIX=xfer)
+	  flow/eco_function.tcl,$(PNR) ECO_PREFIX=xfer ECO_TAP=1)
 
 $(XFER_BUILD)/final/$(TOP).odb $(XFER_BUILD)/final/$(TOP).def &: $(XFER_BUILD)/final/inputs.sha
 	rm -f $(XFER_BUILD)/final/$(TOP).v
-	ECO_START=$(SCAN_BUILD) ECO_BUILD=$(XFER_BUILD) ECO_PREFIX=xfer SDC_FILE=constraints/func.sdc \
+	ECO_START=$(SCAN_BUILD) ECO_BUILD=$(XFER_BUILD) ECO_PREFIX=xfer ECO_TAP=1 SDC_FILE=constraints/func.sdc \
 	  THREADS=$(PNR_THREADS) $(PNR) -log $(XFER_BUILD)/final/eco.log flow/eco_function.tcl
 
 # the removed cells, as the [frozen] exceptions of the sign-off configuration

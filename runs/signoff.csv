@@ -38,3 +38,16 @@ kosrae_fec-scan,setup_slack_ns,0.023537
 kosrae_fec-scan,synth_cells,85959
 kosrae_fec-scan,timed_endpoints,84250
 kosrae_fec-scan,wire_length_um,1.01939e+06
+kosrae_fec-xfer,bench_cycles_per_codeword,2
+kosrae_fec-xfer,cell_area_um2,15466.5
+kosrae_fec-xfer,core_area_um2,62981.9
+kosrae_fec-xfer,die_area_um2,65215.8
+kosrae_fec-xfer,excepted_endpoints,0
+kosrae_fec-xfer,exceptions,3
+kosrae_fec-xfer,hold_slack_ns,0.006082
+kosrae_fec-xfer,period_ns,0.889
+kosrae_fec-xfer,power_mw,118.855
+kosrae_fec-xfer,setup_slack_ns,0.032737
+kosrae_fec-xfer,synth_cells,86004
+kosrae_fec-xfer,timed_endpoints,84250
+kosrae_fec-xfer,wire_length_um,1.02103e+06

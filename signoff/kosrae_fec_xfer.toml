@@ -42,10 +42,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = """the old next-state logic of the count of group n-1's words open to updates is removed (the
 cells listed in kosrae_fec_xfer.removed.toml); fill is taken out and put back around the new cells"""
 
-# Bounds from the trial of the eco stage in the working build, set before the first sign-off run of the
-# ECO. The trial removed 35 cells, added 334 (326 of the new cone, 8 of its setup repair), and changed
+# Bounds from the first trial of the eco stage in the working build, set before the first sign-off run of
+# the ECO. The trial removed 35 cells, added 334 (326 of the new cone, 8 of its setup repair), and changed
 # the wiring of 591 nets against release 1.2's DEF (334 new, 35 gone, 222 rerouted, the router's
-# neighbours included). The margin is 0.5% on removed cells, twice the added cells, and 10% on nets.
+# neighbours included). The margin is 0.5% on removed cells, twice the added cells, and 10% on nets. The
+# stage as released, which taps the reset and restart from their buffer trees, adds 331 cells and
+# changes 585 nets.
 [[goal]]
 figure = "cells_added"
 max = 668
@@ -66,7 +68,7 @@ max = 0
 figure = "nets_rerouted"
 max = 651
 
-# release 1.2's rule planted in the patched copy: the dense run of the bench must fail on it
+# release 1.2's rule planted in the patched copy: the dense half of the bench's dense,clean run must fail
 [[fault]]
 patch = "tests/faults/xfer_word_release.patch"
 fails = "bench"

@@ -41,3 +41,17 @@
    function automatic logic [1:0] route(input logic [1:0] group_class, input logic [7:0] addr, input logic [8:0] written);
      if (group_class == ROUTE_NEWEST && {1'b0, addr} >= written) begin
        return ROUTE_WAIT;
+--- a/rtl/drain.sv
++++ b/rtl/drain.sv
+@@ -185,6 +185,11 @@
+     fill_we && output_active |-> fill_slot != output_slot)
+     else $error("block filled before its payload was sent");
+ 
++  // the output of block n-6 ends inside its period, which bounds the boundary phase at full rate
++  assert property (@(posedge clk) disable iff ((rst || restart) !== 1'b0)
++    period_slot != $past(period_slot) |-> !$past(output_active))
++    else $error("payload still being sent when the next period began");
++
+   assert property (@(posedge clk) disable iff ((rst || restart) !== 1'b0)
+     flip_valid |-> flip_slot != period_slot && (phase == PHASE_BOUNDARY || flip_slot != drain_slot))
+     else $error("flip outside the window");
