@@ -142,6 +142,68 @@ new scan branch, and the outputs' clock to output rose by up to 9 ps. The
 mean clock arrival at SS, from which the port windows count, moved from 374.0
 to 374.6 ps on the project's own extraction.
 
+Release 1.3
+-----------
+
+Release 1.3 mends the transfer of group ``n-1`` and changes nothing at the
+ports that a correct stream of releases 1.0 to 1.2 would not show. An update
+of group ``n-1`` now waits until the transfer has written all 256 words,
+instead of until its own word is written (specification, Window schedule).
+The block is release 1.2's routed layout with an ECO that replaces the
+next-state logic of one nine-bit register of the syndrome store, the count of
+group ``n-1``'s words open to updates. ``ID`` still reads ``0x4B460002``, so
+software cannot tell release 1.3 from releases 1.1 and 1.2.
+
+In releases 1.0 to 1.2 a stream at full rate whose outer errors are all
+correctable, but dense in the rows that the decoders reach late, can make the
+transfer run into the next period, after which correct payload bits leave the
+block flipped. The testbench's ``dense`` case (303 to 381 errors a block, at
+most three in any component codeword) does this to release 1.1's RTL, whose
+transfers took 989 to 1,177 cycles and which sent 66 wrong payload bits in
+block 2 and more in later blocks. Release 1.3's transfers take 264 or 265
+cycles under any load. The workload at the highest error rate that the code
+corrects passes on every release.
+
+``make xfer-views`` writes release 1.3's views into
+``build/kosrae_fec_xfer/views``. Against release 1.2's:
+
+=========================  ==================================================================
+view                       1.3 against 1.2
+=========================  ==================================================================
+``kosrae_fec.lef``         byte-identical
+``scan_chains.txt``        byte-identical
+``kosrae_fec.sdc``,        byte-identical
+``kosrae_fec_shift.sdc``
+``kosrae_fec.gds``         changed: 35 cells removed and 331 added in the syndrome store
+``kosrae_fec.v``           changed: the same cells
+``kosrae_fec.spef``        changed with the wiring of 585 nets
+``kosrae_fec_ss.lib``,     changed: each arc is characterized again, and every port arc is
+``kosrae_fec_ff.lib``      within 0.01 ps of release 1.2's
+=========================  ==================================================================
+
+Read back as below (``make xfer-read-views`` on the working build's views):
+
+===============================  =================  =================
+read-back at SS                  release 1.2        release 1.3
+===============================  =================  =================
+flat worst setup                 +14.97 ps          +22.98 ps
+flat worst hold (FF)             +6.34 ps           +6.34 ps
+view minimum period              874.25 ps          866.14 ps
+payload clock to output          478.4 to 724.2 ps  478.4 to 724.2 ps
+configuration clock to output    488.7 to 608.0 ps  488.7 to 608.0 ps
+payload output setup slack       +121.5 ps          +121.5 ps
+configuration output setup       +119.6 ps          +119.6 ps
+slack
+LLR input setup slack            +182.0 ps          +182.0 ps
+===============================  =================  =================
+
+The new logic takes the reset and the restart from nets of their buffer trees
+inside the syndrome store, so the registers that drive the ports' ready and
+valid gates carry no new load. The worst flat setup endpoint is bit 31 of
+configuration counter 0 (+22.98 ps), where release 1.2's was bit 31 of counter
+2 (+14.97 ps). The change of that path was not traced to the nets that the
+router rerouted.
+
 Views
 -----
 
@@ -326,10 +388,11 @@ times, so ``clk`` must run while it is low. The start-up sequence is:
 
 1. Bring up ``VDD`` and ``VSS``, start ``clk`` at 889 ps, and hold
    ``scan_en`` at 0 and ``rst_n`` at 0.
-2. Hold ``rst_n`` low for at least four cycles. The ports close in the cycle
-   after ``rst_n`` is first sampled low.
-3. Release ``rst_n``. The ports open two cycles after it is first sampled
-   high, and the first open cycle can carry a transfer. ``CONTROL`` resets to
+2. Hold ``rst_n`` low for at least four cycles. The ports are closed from the
+   cycle that begins with the edge at which ``rst_n`` is first sampled low.
+3. Release ``rst_n``. If it is first sampled high at edge k, the ports are
+   open from the cycle that edge k+2 begins, and that first open cycle can
+   carry a transfer. ``CONTROL`` resets to
    ``0x00000001``, so outer decoding runs without a configuration write.
 4. Send LLR frames. Beats before the first ``llr_sof`` are dropped, the first
    complete frame becomes block 0, and the payload starts with block 1, six

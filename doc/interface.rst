@@ -59,7 +59,8 @@ reset or a long-frame error
 
 A restart empties the window. The first complete frame after it becomes block
 0, and payload output resumes with block 1, six frames after block 0. A
-restart cuts off a block that is being sent.
+restart cuts off a block that is being sent: no beat of it follows cycle E+2,
+where E is the cycle of the beat that shows the error.
 
 Payload output
 --------------
@@ -68,9 +69,14 @@ Each block gives 912 beats, the first with ``pay_sof``. Payload bit
 ``64b + i`` of a block, which is row ``r = (64b + i) div 228``, column
 ``(64b + i) mod 228`` of the block, is ``pay_data[i]`` of beat ``b``. The
 output has no back-pressure. In period ``n`` the block ``n - 6`` is sent,
-starting after the period's boundary phase, so a block begins a few tens of
-cycles after the first codeword of frame ``n`` has been decoded, and its beats
-follow in consecutive cycles except where the row read falls behind.
+starting after the period's boundary phase. A block begins 20 cycles plus
+the boundary after the cycle in which codeword 0 of frame ``n`` has its second
+beat transferred. From release 1.3 on the queue depths bound the boundary by
+490 cycles, so a block begins at most 510 cycles after that cycle. At full
+input rate a block ends before frame ``n+1`` begins only if the boundary is at
+most 169 cycles (specification, Window schedule), which is checked in
+simulation but not proven. Its beats follow in consecutive cycles except
+where the row read falls behind.
 
 At full input rate a block leaves every 1,102 cycles, one inner codeword every
 two cycles.
@@ -86,16 +92,18 @@ request sees the effect of an earlier one.
 Let T be the cycle in which a request's last word is transferred. The request
 executes in T+1. A read returns the register value of T+1, so a counter
 includes the events up to T, and a write takes effect from T+2. The first
-response word is offered in T+2. ``cfg_in_ready`` is 0 from T+1 until the cycle
-after the response's last word is transferred, so no request word arrives
-while a response is pending.
+response word is offered in T+2. ``cfg_in_ready`` is 0 from T+1 through L+1,
+where L is the cycle in which the response's last word is transferred, and 1
+in L+2, so no request word arrives while a response is pending.
+``cfg_in_ready`` is 1 at most every second cycle, so the link takes at most
+one request word every two cycles.
 
 Both ``cfg_out_ready`` and the response word are registered at the pins, so a
 response word is offered for one cycle at a time. ``cfg_out_valid`` is 0 in
-the cycle after each offer, and a word that was not taken is offered again two
-cycles after the previous offer. A response therefore leaves at most one word
-every two cycles. After a reset ``cfg_in_ready`` is 1 in the first cycle in
-which the ports are open.
+the cycle after each offer. Each offer, of the next word or again of a word
+not taken, comes two cycles after the previous offer, so a response leaves at
+most one word every two cycles. After a reset ``cfg_in_ready`` is 1 in the
+first cycle in which the ports are open.
 
 Request and response words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,16 +198,21 @@ counter            the event counts in cycle
 =================  ===========================================================================
 ``FRAMES``         B+2, where B is the cycle in which the frame's 1,102nd beat is transferred
 ``FRAME_ERRORS``   E+2, where E is the cycle of the beat that shows the error
-``INNER_FAILS``    C+12, where C is the cycle in which the codeword's second beat is transferred
-                   (8 test patterns)
+``INNER_FAILS``    C+12 at 8 and 16 test patterns and C+15 at 32, where C is the cycle in which
+                   the codeword's second beat is transferred
 =================  ===========================================================================
+
+A codeword of a frame that a restart drops is counted in ``INNER_FAILS`` only
+if its cycle C+12 (C+15 at 32 test patterns) is at most E+2, where E is the
+cycle of the beat that shows the error.
 
 Reset
 -----
 
-``rst_n`` is sampled on the rising edge. The ports close in the cycle after
-``rst_n`` is first sampled low, one cycle before the logic enters reset, and
-open two cycles after it is first sampled high again, one cycle after the logic
+``rst_n`` is sampled on the rising edge. If it is first sampled low at an
+edge, the ports are closed from the cycle that this edge begins, one cycle
+before the logic enters reset. If it is first sampled high again at edge k,
+they are open from the cycle that edge k+2 begins, one cycle after the logic
 leaves reset. While closed, ``pay_valid``, ``cfg_in_ready`` and
 ``cfg_out_valid`` are 0 and ``llr_valid`` and ``cfg_in_valid`` are ignored. A
 reset clears the configuration registers and counters, empties the window and
