@@ -13,7 +13,9 @@ of release 1.1 added E-1 to E-6: its cases were worked through the interface
 specification as revision 2 states it, each against the rules of both
 revisions. The scan re-stitch of release 1.2 added SR-1 to SR-5 from a
 reading of its plan, and SR-6 to SR-8, hazards of the plan worked through it
-before the ECO's first run.
+before the ECO's first run. The transfer rule of release 1.3 added XR-1 and
+XR-2 from a reading of the changed specification and RTL with simulations of
+a copy, in which no fault of the patch or the ECO was found.
 
 .. list-table::
    :header-rows: 1
@@ -356,3 +358,30 @@ before the ECO's first run.
      - The ECO stage's hold rounds read each scan input's worst hold over
        SS, TT and FF on the ``func`` constraints.
      - sign-off hold in ``func`` at SS, TT and FF
+   * - XR-1
+     - The output of block ``n-6`` starts after the boundary and takes 912
+       cycles, and at full rate must end before frame ``n+1`` begins, so the
+       boundary may take at most 169 cycles. The boundary bound first written
+       (480 cycles, from the queue depths) covered only the passes. With one
+       boundary held open to 200 cycles in a copy of the workload run, block
+       1 ended 31 cycles into frame 8, and at 300 cycles its payload was
+       wrong from beat 815 and the drain's access checks fired.
+     - medium
+     - The Window schedule states the output's limit of 169 cycles, and an
+       assertion in the drain checks in every run that the output ends
+       inside its period. The queue depths bound the boundary by 490 cycles
+       only, so the limit is checked and not proven; the longest boundary
+       seen is 113 cycles, in the dense run. Starting the output once no flip
+       to block ``n-6`` is pending would remove the limit, and is left to a
+       later change of the drain.
+     - the drain's assertion in every bench run, seen to fail with the
+       boundary held to 200 cycles and to pass at 150 in a copy
+   * - XR-2
+     - The bound counted 14 results per decoder, but the sequencer can hold
+       a fifteenth result outside both queues' credit. With 14
+       three-position results in each queue and one held, 29 results give 87
+       work cycles and the stated total did not follow.
+     - low
+     - The Window schedule counts 29 results and 87 work cycles, which gives
+       490 cycles.
+     - reading of the reader's credit and the sequencer

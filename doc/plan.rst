@@ -309,20 +309,51 @@ Each period runs these phases in order.
    ends when every decoder pipeline, result queue, sequencer step, update
    queue, read-modify-write, bank update and queued flip is empty. Updates for
    group ``n-1`` that drain in this phase go to the bank, which still holds
-   group ``n-1``. The phase takes the BCH latency plus the queued work, about
-   30 cycles.
-2. Transfer (about 260 cycles). Group ``n-1`` moves from the bank and the rows
-   of block ``n-1`` into SRAM ``(n-1) mod 4``, which group ``n-5`` has left.
-   Decoding of groups ``n-4`` to ``n-2`` resumes. The output of block ``n-6``
-   starts.
-3. Column pass (about 260 cycles). The bank is built up as the first halves of
+   group ``n-1``. The phase takes the read latency plus the queued work (see
+   below for its limits).
+2. Transfer (265 cycles). Group ``n-1`` moves from the bank and the rows of
+   block ``n-1`` into SRAM ``(n-1) mod 4``, which group ``n-5`` has left, one
+   word a cycle. Decoding of groups ``n-4`` to ``n-2`` resumes. The output of
+   block ``n-6`` starts six cycles into the phase.
+3. Column pass (263 cycles). The bank is built up as the first halves of
    group ``n``.
 4. Decode. Group ``n-1`` becomes active, so that no correction changes block
    ``n-1`` while either pass reads it.
 
 The transfer and the column pass of a period must end before the next period
-begins. At full rate they take about 560 of the 1,102 cycles, and input gaps
-only lengthen a period. An assertion in the syndrome store checks it.
+begins. At full rate they take 528 of the 1,102 cycles, and input gaps only
+lengthen a period. Assertions in the window control and the syndrome store
+check it. No update of group ``n-1`` enters its SRAM before the transfer has
+written all 256 words, so the transfer has the SRAM's every cycle and its
+length does not depend on the load.
+
+The output of block ``n-6`` starts seven cycles after the boundary ends and
+takes 912 cycles, and at full input rate it must end before frame ``n+1``
+begins, which comes 14 cycles before period ``n+1``. This leaves the boundary
+at most 169 cycles at full rate. An assertion in the drain checks that the
+output ends inside its period.
+
+The queue depths bound the boundary less tightly. A decoder issues a read only
+while it has credit for every read in flight, so when reads stop at most 14
+results per decoder (the BCH latency plus four) are in flight or queued, and
+the sequencer may hold one more. These 29 results make at most 87 work cycles
+of the sequencer and 29 cycles to accept or drop them. A work cycle waits at
+most four cycles for a slot in an update queue (behind one read-modify-write
+of the same word) or for the flip register (the drain frees a row entry
+within four cycles), so the work takes at most 435 cycles. With the read
+latency (16 cycles) and the last writes this gives at most 490 cycles, which
+keeps the passes inside the period (1 + 490 + 265 + 263 = 1,019 of 1,102
+cycles) but does not reach the output's limit of 169. No bound of 169 or less
+has been derived. A copy of release 1.3's RTL that prints its phase changes
+gave boundaries of 16 to 25 cycles in the testbench's workload run and up to
+113 in its dense run, and transfers of 264 and 265 cycles in both. Releases
+1.0 to 1.2 release a waiting update as soon as the transfer has written its
+own word, so their transfer is not bounded in this way (integration notes,
+Release 1.3).
+
+A period gives no fixed number of sweeps. A block whose groups were decoded for
+fewer than four periods, as after ``OUTER_EN`` returns to 1, may leave with
+errors that the code can correct.
 
 Update rules
 ~~~~~~~~~~~~
@@ -344,8 +375,8 @@ The destination of a crossing update ``(g, x)`` depends on the phase:
   hard-decision flip is still made, because its block is still in the window.
 - ``g`` from ``n-4`` to ``n-2``: its SRAM.
 - ``g = n-1`` before the transfer starts: the bank.
-- ``g = n-1`` during the transfer: the sequencer waits until word ``x`` has
-  been written by the transfer, then the update goes to the SRAM.
+- ``g = n-1`` during the transfer: the sequencer waits until the transfer has
+  written all 256 words, then the update goes to the SRAM.
 - ``g = n-1`` after the transfer: its SRAM.
 - ``g = n`` (only once group ``n-1`` decodes, after the column pass): the bank.
 
@@ -376,10 +407,12 @@ The protocol models (the Murphi models in ``model/murphi``) found each of the
 following necessary, and the RTL follows them:
 
 - An update of group ``n-1`` that waits during the transfer is released only
-  when the transfer has written word ``x`` into the SRAM, not when the word
-  has been handed over. The transfer phase ends when the store has taken the
-  last word, and the store keeps counting written words into the column pass
-  until its transfer queue is empty.
+  when the transfer has written word 255 into the SRAM, not when the word has
+  been handed over, and not when its own word is written. Released per word,
+  updates of words already written took the SRAM's port from the transfer,
+  two cycles each. The transfer phase ends when the store has taken the last
+  word, and the release can follow in the column pass, once the store's
+  transfer queue is empty.
 - The boundary also waits for the bank update register, the flip register
   between the store and the drain, and the drain's row read-modify-write up
   to its write.
@@ -397,10 +430,10 @@ requests that meet                         outcome
 two updates to one syndrome word           the second waits for the first's write; both are applied in order
 update and decoder read of one word        the read's result is stale and dropped
 decode result and a later update           the result is stale and dropped
-update for group ``n-1`` during transfer   waits until the transfer has written the word
+update for group ``n-1`` during transfer   waits until the transfer has written all 256 words
 two flips to one row                       merged into one mask, or the second waits for the first's write
 flip and drain read of one row             cannot meet: the boundary drains every flip of block ``n-6`` first
-update and transfer write of one SRAM      the update goes first, the transfer write waits in its queue
+update and transfer write of one SRAM      cannot meet: the transfer's SRAM holds only group ``n-1``
 =========================================  ===========================================================
 
 Reset and restart
