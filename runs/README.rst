@@ -329,6 +329,18 @@ routing.
      - 0
      - 96,887 routed logic cells / 58%; 7,757 removed, 47 added
      - ``s20_release.rst``
+   * - E3
+     - 3ea0b96 (trial 1), d4ca793 (trial 2)
+     - the transfer ECO of release 1.3 on release 1.2's database, two trials; recording run W4 of
+       trial 1 (29 passed, ``design`` failed on a thirteenth bench run) and release-bar run W5 of
+       trial 2 in the working build
+     - +32.7 (W5, sign-off)
+     - 0
+     - +6.1 (W5, sign-off)
+     - none reported by the incremental global route
+     - 0
+     - 97,183 routed logic cells / 58%; 35 removed, 331 added
+     - ``e3_transfer_eco.rst``
 
 Runs of the bench alone build no layout and stand outside the table. Q1
 (commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,
