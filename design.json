@@ -52,7 +52,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=clean",
+      "+test=dense,clean",
       "+test=gaps +seed=1",
       "+test=reset",
       "+test=frame_errors",

@@ -185,6 +185,11 @@ module drain
     fill_we && output_active |-> fill_slot != output_slot)
     else $error("block filled before its payload was sent");
 
+  // the output of block n-6 ends inside its period, which bounds the boundary phase at full rate
+  assert property (@(posedge clk) disable iff ((rst || restart) !== 1'b0)
+    period_slot != $past(period_slot) |-> !$past(output_active))
+    else $error("payload still being sent when the next period began");
+
   assert property (@(posedge clk) disable iff ((rst || restart) !== 1'b0)
     flip_valid |-> flip_slot != period_slot && (phase == PHASE_BOUNDARY || flip_slot != drain_slot))
     else $error("flip outside the window");

@@ -158,12 +158,14 @@ module syndrome_store
     end
   end
 
-  // words of group n-1 written so far
+  // words of group n-1 that its updates may reach: none while the transfer runs and all 256 once it has
+  // written word 255, so that updates never take the memory's port from the transfer and hold it past
+  // its period
   always_ff @(posedge clk) begin
     if (clear || phase == PHASE_BOUNDARY) begin
       transfer_count <= 9'd0;
-    end else if (transfer_pop) begin
-      transfer_count <= transfer_count + 9'd1;
+    end else if (transfer_pop && transfer_addr[transfer_head] == 8'd255) begin
+      transfer_count <= 9'd256;
     end
   end
 
@@ -356,8 +358,8 @@ module syndrome_store
     (running && $past(running) && period_group != $past(period_group)) |->
       ($past(phase) == PHASE_DECODE && !transfer_valid[0] && !transfer_valid[1]));
 
-  // transfer words arrive in address order
+  // no transfer word follows word 255
   assert property (@(posedge clk) disable iff ((clear) !== 1'b0)
-    transfer_pop |-> (transfer_count < 9'd256 && {1'b0, transfer_addr[transfer_head]} == transfer_count));
+    transfer_pop |-> transfer_count == 9'd0);
 
 endmodule

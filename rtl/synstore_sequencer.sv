@@ -100,7 +100,8 @@ module synstore_sequencer
     end
   end
 
-  // destination of an update, the newest group waits for its transfer word
+  // destination of an update. The newest group waits for its transfer, which opens no word until it has
+  // written all 256.
   function automatic logic [1:0] route(input logic [1:0] group_class, input logic [7:0] addr, input logic [8:0] written);
     if (group_class == ROUTE_NEWEST && {1'b0, addr} >= written) begin
       return ROUTE_WAIT;

@@ -70,7 +70,7 @@ counterexamples: tools
 	$(call refute,pipeline-step-words,syndrome_pipeline.m,MARK_STEP_WORDS=false,,$(STALE_READ))
 	$(call refute,pipeline-same-cycle,syndrome_pipeline.m,MARK_SAME_CYCLE=false,,$(STALE_READ))
 	$(call refute,pipeline-dropped-words,syndrome_pipeline.m,MARK_DROPPED_WORDS=false,,$(STALE_READ))
-	$(call refute,pipeline-wait-taken,syndrome_pipeline.m,WAIT_FOR_WRITE=false,,update reads a word that the SRAM does not hold)
+	$(call refute,pipeline-transfer-port,syndrome_pipeline.m,WAIT_FOR_TRANSFER_END=false,,transfer write waits behind an update)
 	$(call refute,pipeline-overlap,syndrome_pipeline.m,WAIT_SAME_WORD=false,,two updates to one word overlap)
 	$(call refute,pipeline-no-merge,syndrome_pipeline.m,MERGE_ROWS=false,,every hard-decision row follows the accepted flips)
 	$(call refute,pipeline-join-read,syndrome_pipeline.m,$(STATIC) JOIN_CHECKS_START=false,--deadlock-detection off,every hard-decision row follows the accepted flips)

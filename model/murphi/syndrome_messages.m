@@ -12,6 +12,7 @@ const
   MARK_STEP_WORDS: true;
   MARK_DROPPED_WORDS: true;
   DROP_STALE: true;
+  WAIT_FOR_TRANSFER_END: true;
   WAIT_FOR_WRITE: true;
   BOUNDARY_WAITS_FOR_BANK: true;
 
@@ -277,6 +278,9 @@ begin
   case BOUNDARY:
     return TO_BANK;
   case TRANSFER:
+    if WAIT_FOR_TRANSFER_END then
+      return WAIT;
+    end;
     if WAIT_FOR_WRITE & target.word < transfer.written then
       return TO_SRAM;
     end;

@@ -12,6 +12,7 @@ const
   MARK_STEP_WORDS: true;
   MARK_SAME_CYCLE: true;
   MARK_DROPPED_WORDS: true;
+  WAIT_FOR_TRANSFER_END: true;
   WAIT_FOR_WRITE: true;
   WAIT_SAME_WORD: true;
   MERGE_ROWS: true;
@@ -276,6 +277,11 @@ begin
   case BOUNDARY:
     return TO_BANK;
   case TRANSFER:
+    -- an update released per written word would take the port from the
+    -- words still to be written, so every update waits for the last write
+    if WAIT_FOR_TRANSFER_END then
+      return WAIT;
+    end;
     if WAIT_FOR_WRITE & target.word < x.written then
       return TO_SRAM;
     end;
@@ -586,15 +592,14 @@ ruleset read0: 0..ROWS; read1: 0..ROWS; pick: 0..1; move: 0..1 do
       end;
 
       if slot = slot_of(1) & now.transfer.valid then
-        if accesses = 0 then
-          assert owner(now, 1, now.transfer.word) = MOVING "transfer writes a word it does not hold";
-          assert !retired_work(now) "transfer overwrites the retired group with work in flight";
-          reg.sram[slot][now.transfer.word] := now.transfer.data;
-          reg.written := now.written + 1;
-          undefine reg.transfer;
-          reg.transfer.valid := false;
-          accesses := accesses + 1;
-        end;
+        assert accesses = 0 "transfer write waits behind an update";
+        assert owner(now, 1, now.transfer.word) = MOVING "transfer writes a word it does not hold";
+        assert !retired_work(now) "transfer overwrites the retired group with work in flight";
+        reg.sram[slot][now.transfer.word] := now.transfer.data;
+        reg.written := now.written + 1;
+        undefine reg.transfer;
+        reg.transfer.valid := false;
+        accesses := accesses + 1;
       end;
 
       if read[slot] < ROWS then
@@ -1039,9 +1044,6 @@ cover "update waits for the transfer"
 
 cover "update waits for the transfer with a full result queue"
   !PERIOD_STARTS | (step_waiting(reg) & reg.tags[0].count = RESULT_DEPTH);
-
-cover "transfer write waits behind an update"
-  !PERIOD_STARTS | (reg.transfer.valid & (reg.modify[slot_of(1)][3].valid | reg.queue[slot_of(1)].valid));
 
 cover "flip joins a row mask"
   PERIOD_STARTS | flip_will_join(reg);
