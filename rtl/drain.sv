@@ -185,9 +185,9 @@ module drain
     fill_we && output_active |-> fill_slot != output_slot)
     else $error("block filled before its payload was sent");
 
-  // the output of block n-6 ends inside its period, which bounds the boundary phase at full rate
+  // the output of block n-6 ends inside its period; a restart clears the slot and cuts the output
   assert property (@(posedge clk) disable iff ((rst || restart) !== 1'b0)
-    period_slot != $past(period_slot) |-> !$past(output_active))
+    period_slot != $past(period_slot) && !$past(restart) |-> !$past(output_active))
     else $error("payload still being sent when the next period began");
 
   assert property (@(posedge clk) disable iff ((rst || restart) !== 1'b0)

@@ -225,6 +225,13 @@ module synstore_sequencer
   logic any;
   logic chosen_stale;
 
+  // A result taken during the boundary is dropped unapplied, as if it had not been read: the boundary
+  // then waits only for the result already held and the work queued before it, and its length no longer
+  // follows the load (specification, Window schedule). Its codeword is read again on a later sweep
+  // while its group is in the window.
+  logic boundary;
+
+  assign boundary = phase == PHASE_BOUNDARY;
   assign free = !current_valid || (go && last);
   assign any = |head_valid;
   assign pick = head_valid[1] && (!head_valid[0] || toggle);
@@ -244,7 +251,7 @@ module synstore_sequencer
     end else begin
       toggle <= !toggle;
       if (free) begin
-        current_valid <= any && !chosen_stale;
+        current_valid <= any && !chosen_stale && !boundary;
         step <= 2'd0;
       end else if (go) begin
         step <= step + 2'd1;
