@@ -6,6 +6,7 @@ CFLAGS = -O2 -mcx16
 
 STATIC = RESULT_DEPTH=1 PERIOD_STARTS=false FIRST_ERRORS=4 PROVE_PROGRESS=true
 STALE_READ = result applied on a syndrome that has changed since its read
+SYNDROME_DRIFT = every stored syndrome follows the hard decisions
 
 .PHONY: all messages pipeline pipeline-static counterexamples tools clean
 .NOTPARALLEL:
@@ -63,17 +64,19 @@ pipeline-static: tools
 
 counterexamples: tools
 	$(call refute,messages-step-words,syndrome_messages.m,MARK_STEP_WORDS=false,,$(STALE_READ))
-	$(call refute,messages-dropped-words,syndrome_messages.m,MARK_DROPPED_WORDS=false,,$(STALE_READ))
+	$(call refute,messages-dropped-words,syndrome_messages.m,MARK_DROPPED_WORDS=false DROP_AT_BOUNDARY=false,,$(STALE_READ))
 	$(call refute,messages-apply-stale,syndrome_messages.m,DROP_STALE=false,,a correct bit is flipped)
 	$(call refute,messages-wait-taken,syndrome_messages.m,WAIT_FOR_WRITE=false,,update reaches a word that the SRAM does not hold)
 	$(call refute,messages-bank-left,syndrome_messages.m,BOUNDARY_WAITS_FOR_BANK=false,,update reaches a bank entry of another group)
+	$(call refute,messages-boundary-flips,syndrome_messages.m,DROP_FLIPS_AT_BOUNDARY=false,,$(SYNDROME_DRIFT))
 	$(call refute,pipeline-step-words,syndrome_pipeline.m,MARK_STEP_WORDS=false,,$(STALE_READ))
 	$(call refute,pipeline-same-cycle,syndrome_pipeline.m,MARK_SAME_CYCLE=false,,$(STALE_READ))
-	$(call refute,pipeline-dropped-words,syndrome_pipeline.m,MARK_DROPPED_WORDS=false,,$(STALE_READ))
+	$(call refute,pipeline-dropped-words,syndrome_pipeline.m,MARK_DROPPED_WORDS=false DROP_AT_BOUNDARY=false,,$(STALE_READ))
 	$(call refute,pipeline-transfer-port,syndrome_pipeline.m,WAIT_FOR_TRANSFER_END=false,,transfer write waits behind an update)
 	$(call refute,pipeline-overlap,syndrome_pipeline.m,WAIT_SAME_WORD=false,,two updates to one word overlap)
 	$(call refute,pipeline-no-merge,syndrome_pipeline.m,MERGE_ROWS=false,,every hard-decision row follows the accepted flips)
 	$(call refute,pipeline-join-read,syndrome_pipeline.m,$(STATIC) JOIN_CHECKS_START=false,--deadlock-detection off,every hard-decision row follows the accepted flips)
+	$(call refute,pipeline-boundary-flips,syndrome_pipeline.m,DROP_FLIPS_AT_BOUNDARY=false,,$(SYNDROME_DRIFT))
 
 clean:
 	rm -rf $(BUILD)

@@ -15,6 +15,8 @@ const
   WAIT_FOR_TRANSFER_END: true;
   WAIT_FOR_WRITE: true;
   BOUNDARY_WAITS_FOR_BANK: true;
+  DROP_AT_BOUNDARY: true;
+  DROP_FLIPS_AT_BOUNDARY: true;
 
 -- group age a is group n-a, block age b is block n-b, and position p of a
 -- codeword carries the code 1 << p, so a syndrome is the set of wrong bits
@@ -89,6 +91,7 @@ var
     syndrome: Syndrome;
     self: boolean;
     left: Syndrome;
+    dropping: boolean;
   end;
 
   updates: record
@@ -305,7 +308,7 @@ begin
       value := value ^ step.syndrome;
     end;
     for p: Position do
-      if bit(step.left, p) = 1 then
+      if bit(step.left, p) = 1 & !step.dropping then
         target := crossing(step.group, step.word, p);
         if target.group = group & target.word = word then
           value := value ^ target.delta;
@@ -682,13 +685,31 @@ end;
 
 -- sequencer
 
+procedure start_step(result: Result; dropping: boolean);
+var flip: Flip;
+begin
+  for p: Position do
+    if bit(result.syndrome, p) = 1 then
+      flip := flip_of(result.group, result.word, p);
+      assert bit(truth[flip.block][flip.row], flip.column) = 1 "a correct bit is flipped";
+      truth[flip.block][flip.row] := truth[flip.block][flip.row] ^ (1 << flip.column);
+    end;
+  end;
+  step.busy := true;
+  step.group := result.group;
+  step.word := result.word;
+  step.syndrome := result.syndrome;
+  step.self := !dropping;
+  step.left := result.syndrome;
+  step.dropping := dropping;
+end;
+
 ruleset d: 0..1 do
   rule "sequencer accept"
     !step.busy & results[d].count > 0
   ==>
   var result: Result;
   var target: Target;
-  var flip: Flip;
   begin
     result := results[d].entry[0];
     for i: 0..RESULT_DEPTH-1 do
@@ -702,6 +723,12 @@ ruleset d: 0..1 do
 
     if result.stale & DROP_STALE then
       cover "stale result dropped" true;
+    elsif phase = BOUNDARY & DROP_AT_BOUNDARY then
+      cover "result dropped at the boundary" popcount(result.syndrome) <= 3;
+      if !DROP_FLIPS_AT_BOUNDARY & popcount(result.syndrome) <= 3 then
+        -- the drop done by routing every update to DROP, with the flips still made
+        start_step(result, true);
+      end;
     elsif popcount(result.syndrome) <= 3 then
       if !result.stale then
         assert result.syndrome = full_syndrome(result.group, result.word)
@@ -717,19 +744,9 @@ ruleset d: 0..1 do
           elsif MARK_DROPPED_WORDS & target.group <= 3 then
             mark_stale(target.group, target.word);
           end;
-
-          flip := flip_of(result.group, result.word, p);
-          assert bit(truth[flip.block][flip.row], flip.column) = 1 "a correct bit is flipped";
-          truth[flip.block][flip.row] := truth[flip.block][flip.row] ^ (1 << flip.column);
         end;
       end;
-
-      step.busy := true;
-      step.group := result.group;
-      step.word := result.word;
-      step.syndrome := result.syndrome;
-      step.self := true;
-      step.left := result.syndrome;
+      start_step(result, false);
     end;
   end;
 end;
@@ -751,9 +768,17 @@ begin
   return crossing(step.group, step.word, lowest(step.left));
 end;
 
+function step_route(): Route;
+begin
+  if step.dropping then
+    return DROP;
+  end;
+  return route(next_target());
+end;
+
 function step_waiting(): boolean;
 begin
-  return step.busy & !step.self & route(next_target()) = WAIT;
+  return step.busy & !step.self & step_route() = WAIT;
 end;
 
 function position_ready(): boolean;
@@ -761,7 +786,7 @@ begin
   if !step.busy | step.self | flips.count = FLIP_DEPTH then
     return false;
   end;
-  switch route(next_target())
+  switch step_route()
   case TO_SRAM:
     return updates.count < UPDATE_DEPTH;
   case TO_BANK:
@@ -781,7 +806,7 @@ var target: Target;
 begin
   p := lowest(step.left);
   target := crossing(step.group, step.word, p);
-  switch route(target)
+  switch step_route()
   case TO_SRAM:
     send_update(target, false);
   case TO_BANK:
@@ -975,6 +1000,9 @@ liveness "the window returns to decoding with nothing in flight"
 
 cover "boundary with full result queues"
   phase = BOUNDARY & results[0].count = RESULT_DEPTH & results[1].count = RESULT_DEPTH;
+
+cover "result held at the boundary start worked with results queued"
+  phase = BOUNDARY & step.busy & (results[0].count > 0 | results[1].count > 0);
 
 cover "update waits for the transfer with a full result queue"
   step_waiting() & (results[0].count = RESULT_DEPTH | results[1].count = RESULT_DEPTH);

@@ -17,6 +17,8 @@ const
   WAIT_SAME_WORD: true;
   MERGE_ROWS: true;
   JOIN_CHECKS_START: true;
+  DROP_AT_BOUNDARY: true;
+  DROP_FLIPS_AT_BOUNDARY: true;
 
 -- ages and syndrome codes as in the message model; slot 0 holds group n-2,
 -- slot 1 holds group n-1 and, until the boundary ends, group n-3
@@ -85,6 +87,7 @@ type
     syndrome: Syndrome;
     self: boolean;
     left: Syndrome;
+    dropping: boolean;
   end;
 
   Target: record
@@ -370,7 +373,7 @@ begin
       value := value ^ x.step.syndrome;
     end;
     for p: Position do
-      if bit(x.step.left, p) = 1 then
+      if bit(x.step.left, p) = 1 & !x.step.dropping then
         target := crossing(x.step.group, x.step.word, p);
         if target.group = group & target.word = word then
           value := value ^ target.delta;
@@ -497,6 +500,25 @@ end;
 
 -- one clock cycle
 
+procedure start_step(var x: Slice; result: Tag; dropping: boolean);
+var flip: Flip;
+begin
+  for q: Position do
+    if bit(result.syndrome, q) = 1 then
+      flip := flip_of(result.group, result.word, q);
+      assert bit(x.truth[flip.block][flip.row], flip.column) = 1 "a correct bit is flipped";
+      x.truth[flip.block][flip.row] := x.truth[flip.block][flip.row] ^ (1 << flip.column);
+    end;
+  end;
+  x.step.busy := true;
+  x.step.group := result.group;
+  x.step.word := result.word;
+  x.step.syndrome := result.syndrome;
+  x.step.self := !dropping;
+  x.step.left := result.syndrome;
+  x.step.dropping := dropping;
+end;
+
 procedure push_update(var x: Update; target: Target);
 begin
   x.valid := true;
@@ -513,6 +535,7 @@ ruleset read0: 0..ROWS; read1: 0..ROWS; pick: 0..1; move: 0..1 do
   ==>
   var now: Slice;
   var accepted: boolean;
+  var applied: boolean;
   var chosen: 0..1;
   var result: Tag;
   var read: array [Slot] of 0..ROWS;
@@ -554,6 +577,7 @@ ruleset read0: 0..ROWS; read1: 0..ROWS; pick: 0..1; move: 0..1 do
       end;
       result := now.tags[chosen].entry[0];
     end;
+    applied := accepted & !(now.phase = BOUNDARY & DROP_AT_BOUNDARY);
 
     -- syndrome SRAM ports in priority order
     for slot: Slot do
@@ -610,7 +634,7 @@ ruleset read0: 0..ROWS; read1: 0..ROWS; pick: 0..1; move: 0..1 do
           fresh[slot].word := read[slot];
           fresh[slot].syndrome := now.sram[slot][read[slot]];
           fresh[slot].stale := issue_stale(now, 2 - slot, read[slot])
-            | (MARK_SAME_CYCLE & accepted & result_touches(now, result, 2 - slot, read[slot]));
+            | (MARK_SAME_CYCLE & applied & result_touches(now, result, 2 - slot, read[slot]));
           accesses := accesses + 1;
         else
           cover "decoder read loses the port" true;
@@ -735,6 +759,9 @@ ruleset read0: 0..ROWS; read1: 0..ROWS; pick: 0..1; move: 0..1 do
       p := lowest(now.step.left);
       target := crossing(now.step.group, now.step.word, p);
       course := route(now, target);
+      if now.step.dropping then
+        course := DROP;
+      end;
       switch course
       case TO_SRAM:
         if now.queue[slot_of(target.group)].valid & !popped[slot_of(target.group)] then
@@ -783,7 +810,7 @@ ruleset read0: 0..ROWS; read1: 0..ROWS; pick: 0..1; move: 0..1 do
           if now.tags[d].entry[i].stage < BCH_LATENCY + 2 then
             reg.tags[d].entry[kept].stage := now.tags[d].entry[i].stage + 1;
           end;
-          if accepted & result_touches(now, result, now.tags[d].entry[i].group, now.tags[d].entry[i].word) then
+          if applied & result_touches(now, result, now.tags[d].entry[i].group, now.tags[d].entry[i].word) then
             reg.tags[d].entry[kept].stale := true;
           end;
           kept := kept + 1;
@@ -801,24 +828,19 @@ ruleset read0: 0..ROWS; read1: 0..ROWS; pick: 0..1; move: 0..1 do
       assert result.group <= 2 | now.phase = BOUNDARY "result of the retired group after the boundary";
       if result.stale then
         cover "stale result dropped" true;
+      elsif !applied then
+        if !DROP_FLIPS_AT_BOUNDARY & popcount(result.syndrome) <= 3 then
+          -- the drop done by routing every update to DROP, with the flips still made
+          start_step(reg, result, true);
+        end;
       elsif popcount(result.syndrome) <= 3 then
         assert result.syndrome = full_syndrome(now, result.group, result.word)
           "result applied on a syndrome that has changed since its read";
-        for q: Position do
-          if bit(result.syndrome, q) = 1 then
-            flip := flip_of(result.group, result.word, q);
-            assert bit(reg.truth[flip.block][flip.row], flip.column) = 1 "a correct bit is flipped";
-            reg.truth[flip.block][flip.row] := reg.truth[flip.block][flip.row] ^ (1 << flip.column);
-          end;
-        end;
-        reg.step.busy := true;
-        reg.step.group := result.group;
-        reg.step.word := result.word;
-        reg.step.syndrome := result.syndrome;
-        reg.step.self := true;
-        reg.step.left := result.syndrome;
+        start_step(reg, result, false);
       end;
     end;
+    cover "result dropped at the boundary"
+      !PERIOD_STARTS | (accepted & !applied & !result.stale & popcount(result.syndrome) <= 3);
 
     -- builder passes
     if now.phase = TRANSFER & now.taken < ROWS & !now.transfer.valid & move = 1 then
@@ -1038,6 +1060,9 @@ end;
 
 cover "boundary with full result queues"
   !PERIOD_STARTS | (reg.phase = BOUNDARY & reg.tags[0].count = RESULT_DEPTH & reg.tags[1].count = RESULT_DEPTH);
+
+cover "result held at the boundary start worked with results queued"
+  !PERIOD_STARTS | (reg.phase = BOUNDARY & reg.step.busy & (reg.tags[0].count > 0 | reg.tags[1].count > 0));
 
 cover "update waits for the transfer"
   !PERIOD_STARTS | step_waiting(reg);
