@@ -56,10 +56,10 @@
       "+test=gaps +seed=1",
       "+test=reset",
       "+test=frame_errors",
-      "+test=config +seed=2",
+      "+test=config,toggle +seed=2",
       "+test=overload",
       "+test=directed",
-      "+test=chase",
+      "+test=chase,cut",
       "+test=patches",
       "+test=queued",
       "+test=resume"

@@ -46,6 +46,24 @@ DENSE_SEED = 9
 # outer errors in each block of the dense case, and the most that a component codeword may hold
 DENSE_ERRORS = (300, 384)
 DENSE_LIMIT = 3
+TOGGLE_SEED = 10
+TOGGLE_FRAMES = 32
+# Flipped bits of each toggle block, all in one half of its rows and columns, as (rows, columns): each row
+# takes four and each column three. Blocks 4k+1 and 4k+2 take the heavy pattern. Their column codewords lie
+# in groups 4k+2 and 4k+3, one on each decoder, which are first read when outer decoding comes back on in
+# period 4k+4. With 96 rows and 128 columns there, the design left blocks wrong at every write position
+# tried, since decoding is on for two periods in four and a result dropped at a boundary is not always
+# read again before its group retires.
+TOGGLE_HEAVY = (48, 64)
+TOGGLE_LIGHT = (12, 16)
+TOGGLE_HEAVY_BLOCKS = (1, 2)
+TOGGLE_ROW_ERRORS = 4
+TOGGLE_COLUMN_ERRORS = 3
+# frames in which the testbench writes CONTROL.OUTER_EN to 0 (2, 6, 10 and so on) and back to 1 (4, 8, 12
+# and so on), 250 cycles into each
+TOGGLE_FIRST = 2
+TOGGLE_EVERY = 4
+TOGGLE_OFF = 2
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -871,6 +889,125 @@ def check_dense(transmission, nibbles, errors, test_patterns):
     print("dense          errors a block %d to %d, at most %d in a component codeword" % (min(counts), max(counts), worst))
 
 
+def toggle_writes(frames):
+    # (frame, value) of each CONTROL write of the toggle case
+    writes = []
+    for first in range(TOGGLE_FIRST, frames, TOGGLE_EVERY):
+        writes.append((first, 0))
+        if first + TOGGLE_OFF < frames:
+            writes.append((first + TOGGLE_OFF, 1))
+    return writes
+
+
+def toggle_periods(frames):
+    # Periods in which outer decoding is on from start to end. A write lands inside its frame's period,
+    # which then decodes for an unknown part of it, so the model leaves that period out.
+    written = dict(toggle_writes(frames))
+    periods = set()
+    enabled = True
+    for n in range(frames):
+        if n in written:
+            enabled = bool(written[n])
+        elif enabled:
+            periods.add(n)
+    return periods
+
+
+def toggle_size(block):
+    return TOGGLE_HEAVY if block % TOGGLE_EVERY in TOGGLE_HEAVY_BLOCKS else TOGGLE_LIGHT
+
+
+def toggle_pattern(generator, half, size):
+    # Tiles of three rows by four neighbouring columns in one half, so that each chosen row takes
+    # TOGGLE_ROW_ERRORS and each chosen column TOGGLE_COLUMN_ERRORS. The column codewords of a tile are
+    # read one after another and flip the same three rows.
+    count_rows, count_columns = size
+    tiles = count_rows // TOGGLE_COLUMN_ERRORS
+    assert tiles * TOGGLE_COLUMN_ERRORS == count_rows and tiles * TOGGLE_ROW_ERRORS == count_columns
+    span = ROWS // 2
+    rows = generator.permutation(generator.choice(span, count_rows, replace=False))
+    starts = np.sort(generator.choice(span // TOGGLE_ROW_ERRORS, tiles, replace=False)) * TOGGLE_ROW_ERRORS
+    chosen = set()
+    for t in range(tiles):
+        for r in rows[TOGGLE_COLUMN_ERRORS * t: TOGGLE_COLUMN_ERRORS * (t + 1)]:
+            for c in range(starts[t], starts[t] + TOGGLE_ROW_ERRORS):
+                chosen.add((half + int(r), half + int(c)))
+    return chosen
+
+
+def build_toggle(frames=TOGGLE_FRAMES):
+    # Even blocks take their errors in rows and columns 0 to 127, odd blocks in 128 to 255, so column c of
+    # block i holds three or none and row c of block i+1 none, and each column codeword with errors corrects
+    # all three in one decode. A row with errors holds four and fails until a column codeword has fixed one
+    # of them. Errors are placed before the inner encoder, as in the dense case.
+    transmission = link.Transmission(frames, TOGGLE_SEED)
+    generator = np.random.Generator(np.random.PCG64(np.random.SeedSequence([TOGGLE_SEED, 1])))
+    nibbles = []
+    errors = []
+    for k, block in enumerate(transmission.blocks):
+        chosen = toggle_pattern(generator, (k % 2) * (ROWS // 2), toggle_size(k))
+        errors.append(chosen)
+        received = block.copy()
+        for r, c in chosen:
+            received[r, c] ^= 1
+        codewords = frame.codewords_of(received)
+        reliability = generator.integers(0, 8, size=codewords.shape, dtype=np.uint8)
+        nibbles.append((codewords << 3) | reliability)
+    return transmission, nibbles, errors
+
+
+def receive_in_periods(frames_nibbles, test_patterns, periods, sweeps=1, newest_first=False):
+    # link.receive with the periods that decode given one by one
+    decoder = WindowDecoder(sweeps, newest_first, periods=periods)
+    outputs = {}
+    inner_fails = 0
+    for nibbles in frames_nibbles:
+        hard, reliability = frame.split(frame.nibbles_of(nibbles))
+        decoded, failed = inner.decode(hard, reliability, test_patterns)
+        inner_fails += int(failed.sum())
+        for index, payload in decoder.push(frame.block_of(decoded[:, : inner.INFO_BITS])):
+            outputs[index] = payload
+    return outputs, inner_fails, decoder
+
+
+def check_toggle(transmission, nibbles, errors, test_patterns):
+    # the inner decoder changes nothing, and the errors are those placed
+    half = ROWS // 2
+    found = []
+    for k, frame_nibbles in enumerate(nibbles):
+        hard, reliability = frame.split(frame_nibbles)
+        decoded, failed = inner.decode(hard, reliability, test_patterns)
+        assert not failed.any() and (decoded == hard).all()
+        wrong = frame.block_of(hard[:, : inner.INFO_BITS]) != transmission.blocks[k]
+        assert {(int(r), int(c)) for r, c in np.argwhere(wrong)} == errors[k]
+        inside = wrong[half:, half:] if k % 2 else wrong[:half, :half]
+        count_rows, count_columns = toggle_size(k)
+        assert inside.sum() == wrong.sum() == count_rows * TOGGLE_ROW_ERRORS
+        assert sorted(inside.sum(axis=0)) == [0] * (half - count_columns) + [TOGGLE_COLUMN_ERRORS] * count_columns
+        assert sorted(inside.sum(axis=1)) == [0] * (half - count_rows) + [TOGGLE_ROW_ERRORS] * count_rows
+        found.append(wrong.astype(np.int64))
+
+    # codeword r of group i: column r of block i-1, then row r of block i; errors in one half only
+    for i in range(1, len(found)):
+        columns = found[i - 1].sum(axis=0)
+        rows = found[i].sum(axis=1)
+        assert not (columns * rows).any()
+        assert set(columns) | set(rows) == {0, TOGGLE_COLUMN_ERRORS, TOGGLE_ROW_ERRORS}
+
+    # Every block has one period in its window that decodes from start to end, and the model gives back
+    # the sent payload in three orders of decoding.
+    periods = toggle_periods(len(nibbles))
+    for k in range(1, len(nibbles) - 6):
+        assert len(periods & set(range(k + 2, k + 6))) == 1
+    for sweeps, newest in ((1, False), (2, False), (3, True)):
+        outputs, inner_fails, decoder = receive_in_periods(nibbles, test_patterns, periods, sweeps, newest)
+        assert inner_fails == 0 and decoder.stats["failures"] > 0
+        assert sorted(outputs) == transmission.expected_blocks()
+        for k, payload in outputs.items():
+            assert (payload == transmission.payload[k].reshape(-1)).all()
+    print("toggle         periods decoding from start to end: %s" % " ".join(str(n) for n in sorted(periods)))
+
+
 # meta words 5 and 6 when the count depends on the order of decoding
 ANY_COUNT = 0xFFFFFFFF
 
@@ -898,7 +1035,10 @@ def failed_codewords(frames_nibbles, test_patterns):
     return failed
 
 
-def model_outputs(frames_nibbles, test_patterns, outer_enable, first_period=0, pause=None):
+def model_outputs(frames_nibbles, test_patterns, outer_enable, first_period=0, pause=None, periods=None):
+    if outer_enable and periods is not None:
+        outputs, inner_fails, _ = receive_in_periods(frames_nibbles, test_patterns, periods)
+        return outputs, inner_fails
     if outer_enable:
         outputs, inner_fails, _ = link.receive(frames_nibbles, test_patterns, first_period=first_period, pause=pause)
         return outputs, inner_fails
@@ -940,10 +1080,10 @@ def read_case(folder, name):
     return frames_nibbles, payload, meta
 
 
-def decode_case(folder, name, test_patterns, outer_enable, first_period=0, pause=None):
+def decode_case(folder, name, test_patterns, outer_enable, first_period=0, pause=None, periods=None):
     # decode the written files and count payload bits that differ from the expected beats
     frames_nibbles, payload, meta = read_case(folder, name)
-    outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period, pause)
+    outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period, pause, periods)
     assert meta[0] == len(frames_nibbles) and meta[1] == len(outputs) and meta[3] == test_patterns
     assert meta[2] == inner_fails
     assert read_fails(folder, name) == failed_codewords(frames_nibbles, test_patterns)
@@ -955,10 +1095,10 @@ def decode_case(folder, name, test_patterns, outer_enable, first_period=0, pause
 
 
 def generate(folder, name, transmission, frames_nibbles, test_patterns, outer_enable=True, counts=(ANY_COUNT, ANY_COUNT),
-             model_payload=False, first_period=0, pause=None):
+             model_payload=False, first_period=0, pause=None, periods=None):
     # the payload file holds the sent payload, or the model's output where the case leaves errors
     # on purpose (outer decoding off, or patterns that no component decoder may fix)
-    outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period, pause)
+    outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period, pause, periods)
     assert sorted(outputs) == transmission.expected_blocks()
     if model_payload:
         expected = outputs
@@ -968,13 +1108,13 @@ def generate(folder, name, transmission, frames_nibbles, test_patterns, outer_en
     failed = failed_codewords(frames_nibbles, test_patterns)
     assert len(failed) == inner_fails
     write_case(folder, name, frames_nibbles, expected, meta + list(counts), failed)
-    residual, meta = decode_case(folder, name, test_patterns, outer_enable, first_period, pause)
+    residual, meta = decode_case(folder, name, test_patterns, outer_enable, first_period, pause, periods)
     sizes = sum(os.path.getsize(os.path.join(folder, "%s.%s.hex" % (name, s))) for s in ("llr", "pay", "meta"))
     print("%-14s frames %2d blocks %d inner fails %5d patterns %2d bit errors %6d (%.6f) residual %6d, %d bytes" % (name, meta[0], meta[1], meta[2], meta[3], meta[4], meta[4] / (meta[0] * 551 * 128), residual, sizes))
     return residual
 
 
-CASE_NAMES = ("workload", "clean", "overload", "directed", "chase", "patches", "resume", "queued", "dense")
+CASE_NAMES = ("workload", "clean", "overload", "directed", "chase", "patches", "resume", "queued", "dense", "toggle")
 
 
 def main():
@@ -1041,6 +1181,13 @@ def main():
         transmission, nibbles, errors = build_dense()
         check_dense(transmission, nibbles, errors, patterns)
         assert generate(args.out, "dense", transmission, nibbles, patterns) == 0
+
+    # the model decodes only the periods in which outer decoding stays on throughout
+    if "toggle" in wanted:
+        transmission, nibbles, errors = build_toggle()
+        check_toggle(transmission, nibbles, errors, patterns)
+        assert generate(args.out, "toggle", transmission, nibbles, patterns,
+                        periods=toggle_periods(len(nibbles))) == 0
 
 
 if __name__ == "__main__":

@@ -123,6 +123,25 @@ class ScheduleTest(unittest.TestCase):
         self.assertTrue((decoder.blocks[3] == transmission.blocks[3]).all())
         self.assertTrue((decoder.blocks[5] == transmission.blocks[5]).all())
 
+    def test_outer_decoding_in_chosen_periods(self):
+        # only period 8 decodes: block 3 is fixed through group 4, and block 1, whose groups retire
+        # before period 8, leaves with its error
+        transmission = link.Transmission(10, 1)
+        decoder = WindowDecoder(periods={8})
+        outputs = {}
+        for n, block in enumerate(transmission.blocks):
+            received = block.copy()
+            if n == 1:
+                received[60, 7] ^= 1
+            if n == 3:
+                received[17, 90] ^= 1
+            outputs.update(decoder.push(received))
+            self.assertEqual(decoder.stats["fixes"], 0 if n < 8 else 1)
+            self.assertTrue(decoder.consistent())
+        wrong = np.flatnonzero(outputs[1] != transmission.payload[1].reshape(-1))
+        self.assertEqual(list(wrong), [60 * 228 + 7])
+        self.assertTrue((outputs[3] == transmission.payload[3].reshape(-1)).all())
+
     def test_noisy_run_stays_consistent(self):
         transmission = link.Transmission(9, 3)
         decoder = WindowDecoder()

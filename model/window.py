@@ -21,13 +21,15 @@ def crossing(g, r, p):
 
 
 class WindowDecoder:
-    def __init__(self, sweeps=SWEEPS, newest_first=False, first_period=0, pause=None):
+    def __init__(self, sweeps=SWEEPS, newest_first=False, first_period=0, pause=None, periods=None):
         self.sweeps = sweeps
         self.newest_first = newest_first
         # CONTROL.OUTER_EN turned on during this period
         self.first_period = first_period
         # CONTROL.OUTER_EN cleared in period pause[0] before group n-1 joins, and set again in period pause[1]
         self.pause = pause
+        # where given, only these periods decode, each with every active group
+        self.periods = periods
         self.period = -1
         self.blocks = {}
         self.groups = {}
@@ -54,6 +56,8 @@ class WindowDecoder:
 
         # group n-1 joins after the column pass, so it takes only the last sweep
         if n < self.first_period:
+            return output
+        if self.periods is not None and n not in self.periods:
             return output
         paused = self.pause is not None and self.pause[0] <= n < self.pause[1]
         if paused and n > self.pause[0]:

@@ -7,8 +7,8 @@ module kosrae_fec_tb;
   localparam int BLOCK_BEATS = 912;
   localparam int CODEWORDS = 551;
   localparam int PAYLOAD_COLUMNS = 228;
-  localparam int MAX_FRAMES = 16;
-  localparam int MAX_BLOCKS = 9;
+  localparam int MAX_FRAMES = 32;
+  localparam int MAX_BLOCKS = 25;
   localparam int META_WORDS = 7;
   localparam int MAX_FAILS = 256;
   localparam int FAIL_LIMIT = 20;
@@ -18,6 +18,16 @@ module kosrae_fec_tb;
   // a frame error reaches the payload port through the input and output registers;
   // beats of a cut block are accepted for this many cycles after the error beat
   localparam int RESTART_CUT_CYCLES = 16;
+  // The interface allows no beat of a cut block after E+2. chain_restart counts from the cycle before the
+  // error beat, so runs that hold to this bound pass it one more.
+  localparam int RESTART_LAST_BEAT = 2;
+
+  // A block starts 20 cycles plus the boundary after codeword 0 of its period's frame has its second beat
+  // (interface specification, Payload output), so the bench sees every boundary of a period that sends a
+  // block. A boundary lasts at most 139 cycles, which keeps the output inside its period at full rate
+  // (specification, Window schedule).
+  localparam int BLOCK_START_DELAY = 20;
+  localparam int BOUNDARY_LIMIT = 139;
 
   localparam logic [7:0] OP_READ = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
@@ -80,6 +90,20 @@ module kosrae_fec_tb;
   // after the triples of block 4, with decoder 1 one word into its second SRAM and well before group n-1
   // joins, which sets where both decoders resume.
   localparam int PAUSE_DELAY = 470;
+
+  // CONTROL.OUTER_EN written 0 in frame 2 and every fourth frame after, and 1 two frames later, this many
+  // cycles into each frame; the toggle case's model decodes only the periods that are on throughout.
+  // Keep 250: the overlong boundary of the RTL before its mend shows with writes at 250 cycles, and not
+  // at 100, 200 or 550.
+  localparam int TOGGLE_FIRST = 2;
+  localparam int TOGGLE_EVERY = 4;
+  localparam int TOGGLE_OFF = 2;
+  localparam int TOGGLE_DELAY = 250;
+
+  // the cut run: beats of frame 9 before the restart, with block 3 leaving in period 9 (slot 2), and of
+  // frame 8 of the next chain, with block 2 leaving in period 8 (slot 1)
+  localparam int CUT_FIRST_BEATS = 400;
+  localparam int CUT_SECOND_BEATS = 600;
 
   // ports
   logic         clk = 1'b0;
@@ -155,6 +179,12 @@ module kosrae_fec_tb;
   // failures
   int failures = 0;
 
+  // the longest boundary of the run and where it was seen
+  int    run_longest_boundary = -1;
+  int    run_longest_period = 0;
+  string run_longest_test = "";
+  string test_name = "";
+
   task automatic fail(input string message);
     failures++;
     if (failures <= FAIL_LIMIT) $display("BENCH FAIL cycle %0d: %s", cycle, message);
@@ -166,6 +196,9 @@ module kosrae_fec_tb;
 
   task automatic finish_run();
     if (reset_low_edges < 4) fail("the design's assertions were never armed: no reset of four cycles");
+    if (run_longest_boundary < 0) $display("longest boundary not measured: no block was sent");
+    else $display("longest boundary %0d cycles (period %0d of test %s)", run_longest_boundary, run_longest_period,
+                  run_longest_test);
     $display("%0d cycles", cycle);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d failures", failures);
@@ -382,11 +415,12 @@ module kosrae_fec_tb;
   int  chain_slot = 0;
   int  chain_frames = 0;
   int  chain_blocks = 0;
-  int  frame_start_cycle [32];
+  int  frame_start_cycle [MAX_FRAMES];
+  int  frame_second_cycle [MAX_FRAMES];
   int  next_block = 1;
   int  blocks_done = 0;
-  int  block_sof_cycle [16];
-  int  block_end_cycle [16];
+  int  block_sof_cycle [MAX_BLOCKS + 1];
+  int  block_end_cycle [MAX_BLOCKS + 1];
   bit  framing_only = 1'b0;
   bit  block_open = 1'b0;
   bit  block_expected = 1'b0;
@@ -399,6 +433,10 @@ module kosrae_fec_tb;
   int  payload_bit_errors = 0;
   int  detail_count = 0;
 
+  // boundaries seen at the payload port in this test
+  int  longest_boundary = -1;
+  int  longest_period = 0;
+
   task automatic chain_restart(input int slot, input int blocks, input int cut_cycles);
     chain_slot = slot;
     chain_frames = 0;
@@ -408,6 +446,21 @@ module kosrae_fec_tb;
     if (block_open) begin
       cut_pending = 1'b1;
       cut_deadline = cycle + cut_cycles;
+    end
+  endtask
+
+  task automatic check_boundary(input int period, input int length);
+    if (length > BOUNDARY_LIMIT) begin
+      fail($sformatf("boundary of period %0d lasts %0d cycles, over the limit of %0d", period, length, BOUNDARY_LIMIT));
+    end
+    if (length > longest_boundary) begin
+      longest_boundary = length;
+      longest_period = period;
+    end
+    if (length > run_longest_boundary) begin
+      run_longest_boundary = length;
+      run_longest_period = period;
+      run_longest_test = test_name;
     end
   endtask
 
@@ -432,6 +485,7 @@ module kosrae_fec_tb;
       end else begin
         $display("block %0d: pay_sof in cycle %0d, %0d cycles after the first beat of frame %0d",
                  next_block, cycle, cycle - frame_start_cycle[next_block + 6], next_block + 6);
+        check_boundary(next_block + 6, cycle - frame_second_cycle[next_block + 6] - BLOCK_START_DELAY);
       end
     end
     next_block++;
@@ -516,6 +570,7 @@ module kosrae_fec_tb;
   int last_beat_cycle = 0;
   int last_beat_line = 0;
   int stream_hold = 0;
+  bit second_pending = 1'b0;
 
   task automatic drive_junk(input logic valid, input logic allow_sof);
     llr_valid = valid;
@@ -537,7 +592,10 @@ module kosrae_fec_tb;
     if (chain_frame) begin
       frame_start_cycle[chain_frames] = cycle;
       chain_frames++;
+    end else if (second_pending) begin
+      frame_second_cycle[chain_frames - 1] = cycle;
     end
+    second_pending = chain_frame;
   endtask
 
   task automatic drive_beat(input int slot, input int index, input bit chain_frame);
@@ -1226,6 +1284,28 @@ module kosrae_fec_tb;
              cycle - frame_start_cycle[frame_number], frame_number);
   endtask
 
+  // writes CONTROL TOGGLE_DELAY cycles into the frame, which must still be running when the write executes
+  task automatic switch_at(input int frame_number, input logic [31:0] value);
+    wait (chain_frames >= frame_number + 1);
+    if (chain_frames > frame_number + 1 || cycle > frame_start_cycle[frame_number] + TOGGLE_DELAY) begin
+      fail($sformatf("CONTROL write of frame %0d comes late", frame_number));
+    end
+    while (cycle < frame_start_cycle[frame_number] + TOGGLE_DELAY) @(negedge clk);
+    write_register(REG_CONTROL, value);
+    if (chain_frames != frame_number + 1) fail($sformatf("CONTROL write of frame %0d executed in the next frame", frame_number));
+    $display("CONTROL.OUTER_EN written %0d in cycle %0d, %0d cycles after the first beat of frame %0d", value,
+             request_end_cycle + 1, request_end_cycle + 1 - frame_start_cycle[frame_number], frame_number);
+  endtask
+
+  // outer decoding off for two frames in every four, with the mid-stream sample between two writes
+  task automatic toggle_outer(input int frames, input int sample_frame);
+    for (int f = TOGGLE_FIRST; f < frames; f++) begin
+      if (f == sample_frame) sample_counters(f, 0);
+      if ((f - TOGGLE_FIRST) % TOGGLE_EVERY == 0) switch_at(f, 32'h0);
+      else if ((f - TOGGLE_FIRST) % TOGGLE_EVERY == TOGGLE_OFF) switch_at(f, 32'h1);
+    end
+  endtask
+
   // reads in mid-stream, and those that executed in the cycle of an event
   task automatic check_samples(input int counter_mode);
     $display("counter reads: %0d FRAMES, %0d FRAME_ERRORS, %0d INNER_FAILS, %0d OUTER_FIXES, %0d STALE_DROPS",
@@ -1251,7 +1331,8 @@ module kosrae_fec_tb;
   // whole streams; with outer decoding off the payload is the inner decoder's output
   task automatic run_stream(input string name, input int gap, input bit framing, input int outer_rule,
                             input bit figure, input int enable_frame, input bit settled = 1'b0,
-                            input int resume_frame = OUTER_NEVER, input int counter_mode = COUNTERS_SAMPLE);
+                            input int resume_frame = OUTER_NEVER, input int counter_mode = COUNTERS_SAMPLE,
+                            input bit toggled = 1'b0);
     int frames;
     int blocks;
     int frame_errors;
@@ -1301,6 +1382,7 @@ module kosrae_fec_tb;
         if (enable_frame != OUTER_ON && enable_frame != OUTER_NEVER) switch_on(enable_frame);
         if (counter_mode == COUNTERS_DIRECTED) directed_counter_reads(frames, enable_frame == OUTER_ON);
         if (counter_mode == COUNTERS_POLL) poll_counters();
+        else if (toggled) toggle_outer(frames, frames / 2 + 1);  // a frame without a write
         else sample_counters(frames / 2, frame_errors);
 
         // a pause in the period of the switch, after the sample, and outer decoding on again later
@@ -1442,6 +1524,38 @@ module kosrae_fec_tb;
     // frames that reached 1,102 beats: 7, then 8 with the long one, then 8
     check_total(REG_FRAMES, 23, "FRAMES");
     check_total(REG_FRAME_ERRORS, 2, "FRAME_ERRORS");
+  endtask
+
+  // Restarts that cut a block in periods whose slot is not 0: block 3 in period 9 (slot 2), then block 2
+  // of the next chain in period 8 (slot 1). Each chain takes another case than the one before, and beats
+  // of a cut block are checked up to the interface's E+2.
+  task automatic run_cut();
+    load_case(0, "clean");
+    load_case(1, "directed");
+    watchdog_cycles = cycle + 28 * FRAME_BEATS + 4000;
+    initial_reset();
+
+    chain_restart(0, 3, 0);
+    send_frames(0, 0, 9);
+    send_beats(0, 9, 0, CUT_FIRST_BEATS);
+    if (blocks_done != 2 || !block_open || block_number != 3) fail("block 3 is not being sent in period 9 when the restart comes");
+
+    chain_restart(1, 2, RESTART_LAST_BEAT + 1);
+    send_frames(1, 0, 8);
+    send_beats(1, 8, 0, CUT_SECOND_BEATS);
+    if (blocks_done != 1 || !block_open || block_number != 2) fail("block 2 is not being sent in period 8 when the restart comes");
+
+    chain_restart(0, 1, RESTART_LAST_BEAT + 1);
+    send_frames(0, 0, 8);
+    stop_input();
+    wait_blocks(1);
+    repeat (FLUSH_CYCLES) @(negedge clk);
+    check_chain_done("chain after the second restart");
+
+    // frames that reached 1,102 beats: 9, 8 and 8
+    check_total(REG_FRAMES, 25, "FRAMES");
+    check_total(REG_FRAME_ERRORS, 2, "FRAME_ERRORS");
+    check_total(REG_INNER_FAILS, 0, "INNER_FAILS");
   endtask
 
   // configuration traffic
@@ -1716,6 +1830,7 @@ module kosrae_fec_tb;
     chain_frames = 0;
     chain_blocks = 0;
     foreach (frame_start_cycle[i]) frame_start_cycle[i] = 0;
+    foreach (frame_second_cycle[i]) frame_second_cycle[i] = 0;
     next_block = 1;
     blocks_done = 0;
     foreach (block_sof_cycle[i]) block_sof_cycle[i] = 0;
@@ -1732,6 +1847,8 @@ module kosrae_fec_tb;
     payload_bit_errors = 0;
     detail_count = 0;
     stray_beats = 0;
+    longest_boundary = -1;
+    longest_period = 0;
 
     // llr input and counter events
     gap_permille = 0;
@@ -1740,6 +1857,7 @@ module kosrae_fec_tb;
     last_beat_cycle = 0;
     last_beat_line = 0;
     stream_hold = 0;
+    second_pending = 1'b0;
     for (int i = 0; i < TIMED_COUNTERS; i++) event_cycles[i].delete();
     inner_events_known = 1'b1;
     framer_open = 1'b0;
@@ -1792,6 +1910,7 @@ module kosrae_fec_tb;
     foreach (tests[t]) begin
       if (t > 0) restart_bench();
       seed_sources();
+      test_name = tests[t];
       $display("test %s, clock period %0.3f ns", tests[t], period_ns);
 
       case (tests[t])
@@ -1805,6 +1924,8 @@ module kosrae_fec_tb;
         "queued": run_stream("queued", 0, 1'b0, OUTER_BUSY, 1'b0, 7, 1'b0, 9);
         "resume": run_stream("resume", 0, 1'b0, OUTER_BUSY, 1'b0, 7, 1'b1);
         "dense": run_stream("dense", 0, 1'b0, OUTER_BUSY, 1'b0, OUTER_ON);
+        "toggle": run_stream("toggle", 0, 1'b0, OUTER_BUSY, 1'b0, OUTER_ON, 1'b0, OUTER_NEVER, COUNTERS_SAMPLE, 1'b1);
+        "cut": run_cut();
         "reset": run_reset();
         "frame_errors": run_frame_errors();
         "config": run_config();
@@ -1812,6 +1933,8 @@ module kosrae_fec_tb;
       endcase
 
       if (expected_responses.size() != 0) fail($sformatf("%s: configuration responses still expected at the end", tests[t]));
+      if (longest_boundary < 0) $display("test %s: no block sent, so no boundary measured", tests[t]);
+      else $display("test %s: longest boundary %0d cycles (period %0d)", tests[t], longest_boundary, longest_period);
       $display("test %s ends in cycle %0d, %0d failures so far", tests[t], cycle, failures);
     end
 
