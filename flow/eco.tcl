@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set clock_tree_built 1
 open_stage route
 set_propagated_clock [all_clocks]
-file mkdir $build/final
+file mkdir $build/eco
 # one set of extraction rules serves both corners
 read_spef $build/route/$design.spef
 
@@ -21,7 +21,7 @@ global_connect
 
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $build/final/drc.rpt
+  -output_drc $build/eco/drc.rpt
 report_worst_slack -max
 report_worst_slack -min
 
@@ -30,4 +30,4 @@ filler_placement [concat {*}[lmap vt $vts {list FILLER_ASAP7_75t_$vt FILLERxp5_A
 global_connect
 check_placement
 
-save_stage final
+save_stage eco

@@ -178,13 +178,11 @@ foreach inst $hd_rams {
   odb::dbBlockage_create $block {*}[lmap value $face {dbu $value}]
 }
 
-# pins by interface edge
-set_io_pin_constraint -pin_names [get_ports llr_*] -region left:*
-set_io_pin_constraint -pin_names [get_ports pay_*] -region \
-  right:[expr {$core_bottom + 2}]-[expr {$column_bottom - $halo}]
-set_io_pin_constraint -pin_names [get_ports cfg_*] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region \
-  bottom:[expr {$die_width / 2 - 10}]-[expr {$die_width / 2 + 10}]
+# Signal pins keep the places of release 1.0's layout, so that a chip takes a new layout's views without
+# moving a wire. They were placed by interface edge: llr_* on the left, pay_* on the right below the east
+# column, cfg_* on the bottom, clk and rst_n at the middle of the bottom edge. The scan step moves the
+# scan pins to their strips on the top edge.
+source [file join [file dirname [info script]] pins.tcl]
 set_io_pin_constraint -pin_names [get_ports scan_*] -region top:*
 place_pins -hor_layers M4 -ver_layers M5
 

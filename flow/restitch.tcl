@@ -8,9 +8,10 @@ proc setting {name default} {
 set design kosrae_fec
 set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]]
 set sdc [setting SDC_FILE constraints/func.sdc]
-set start [setting ECO_START build/${design}_eco]
-set eco_build [setting ECO_BUILD build/${design}_scan]
-set old_chains [setting ECO_CHAINS build/$design/place/scan_chains.txt]
+set build [setting BUILD_DIR build/$design]
+set start [setting RESTITCH_START $build/eco/$design.odb]
+set out $build/final
+set old_chains $build/place/scan_chains.txt
 set_thread_count [setting THREADS 4]
 set vts {R L SL}
 
@@ -29,21 +30,21 @@ foreach {corner tag} {slow SS typical TT fast FF} {
   }
 }
 
-# release 1.1's routed database. Port budgets count from the mean clock arrival once the tree is built.
+# the routed database after the timing ECO. Port budgets count from the mean clock arrival once the tree is built.
 set clock_tree_built 1
-read_db $start/final/$design.odb
+read_db $start
 read_sdc $sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-file mkdir $eco_build/final
+file mkdir $out
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::eco_build/final/$name.spef
-  read_spef $::eco_build/final/$name.spef
+  write_spef $::out/$name.spef
+  read_spef $::out/$name.spef
 }
 
 proc centre {inst} {
@@ -84,7 +85,7 @@ proc sta_pin {inst pin} {
   return [sta::db_to_sta_pin [$inst findITerm $pin]]
 }
 
-# today's chains
+# chains as stitched at placement
 set chains [dict create]
 set old_successor [dict create]
 set old_position [dict create]
@@ -101,7 +102,7 @@ while {[gets $file line] >= 0} {
   lassign $words chain position name
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco: chain $chain lists $name, which is not in the database"
+    error "restitch: chain $chain lists $name, which is not in the database"
   }
   dict with chains $chain {
     lappend flops $inst
@@ -114,7 +115,7 @@ set ends [dict create]
 dict for {chain entry} $chains {
   set flops [dict get $entry flops]
   if {[llength $flops] != [dict get $entry length]} {
-    error "eco: chain $chain lists [llength $flops] flops against [dict get $entry length]"
+    error "restitch: chain $chain lists [llength $flops] flops against [dict get $entry length]"
   }
   foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
     dict set old_successor [$flop getName] $next
@@ -129,7 +130,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $scan_flops] != [dict size $old_successor] + [llength $chain_ids]} {
-  error "eco: [llength $scan_flops] scan flops, [expr {[dict size $old_successor] + [llength $chain_ids]}] in the chains"
+  error "restitch: [llength $scan_flops] scan flops, [expr {[dict size $old_successor] + [llength $chain_ids]}] in the chains"
 }
 
 # timing of the start on its extracted wires
@@ -140,7 +141,7 @@ report_worst_slack -min
 # launch slack of every flop, for the flops whose output nets must not get a longer scan branch
 with_output_to_variable text {report_worst_slack -max -digits 3}
 if {![regexp {worst slack max (\S+)} $text -> worst_setup]} {
-  error "eco: no worst setup slack in '$text'"
+  error "restitch: no worst setup slack in '$text'"
 }
 set critical_limit [expr {$worst_setup + 30.0}]
 set critical [dict create]
@@ -150,7 +151,7 @@ foreach flop $scan_flops {
     dict set critical [$flop getName] $slack
   }
 }
-puts [format "eco: worst setup %.1f ps, %d flops launch paths below %.1f ps" $worst_setup [dict size $critical] $critical_limit]
+puts [format "restitch: worst setup %.1f ps, %d flops launch paths below %.1f ps" $worst_setup [dict size $critical] $critical_limit]
 
 # the clock tree from each flop's leaf net up to the port
 proc clock_input {inst} {
@@ -160,7 +161,7 @@ proc clock_input {inst} {
       return [$iterm getNet]
     }
   }
-  error "eco: clock cell [$inst getName] has no clock input"
+  error "restitch: clock cell [$inst getName] has no clock input"
 }
 
 set leaf_flops [dict create]
@@ -178,7 +179,7 @@ while {[llength $pending]} {
   }
   set source [driver $net]
   if {$source eq "NULL"} {
-    error "eco: clock net [$net getName] has no driver"
+    error "restitch: clock net [$net getName] has no driver"
   }
   set up [clock_input [$source getInst]]
   dict set parent $net $up
@@ -187,9 +188,9 @@ while {[llength $pending]} {
 }
 set roots [lmap net [dict keys $children] {expr {[dict exists $parent $net] ? [continue] : $net}}]
 if {[llength $roots] != 1} {
-  error "eco: the clock tree has [llength $roots] roots"
+  error "restitch: the clock tree has [llength $roots] roots"
 }
-puts "eco: [dict size $leaf_flops] leaf nets under [dict size $children] clock nets"
+puts "restitch: [dict size $leaf_flops] leaf nets under [dict size $children] clock nets"
 
 # flop centres, read once
 set where [dict create]
@@ -314,32 +315,36 @@ set body [lmap flop $order {expr {[dict exists $ends [$flop getName]] ? [continu
 # A flop that launches a path near the worst setup slack keeps its successor and the hop between them
 # as they are, so that its output net keeps its wires. Successors are moved behind them in today's
 # chain order, so that runs of such flops stay whole.
+# A chain's first flop, or one whose successor ends a chain, cannot keep its hop while the ends stay in
+# place, so its output net takes the new hop like any other.
 set kept_hops [dict create]
 set critical_order {}
+set unkept {}
+set unkept_names [dict create]
 dict for {name slack} $critical {
   if {[dict exists $ends $name] && [dict get $ends $name] eq "last"} {
     continue
   }
-  if {[dict exists $ends $name]} {
-    error "eco: [plain $name] heads a chain and launches a critical path"
+  if {[dict exists $ends $name] || [dict exists $ends [[dict get $old_successor $name] getName]]} {
+    lappend unkept [plain $name]
+    dict set unkept_names $name 1
+    continue
   }
   lappend critical_order [list $name [dict get $old_position $name]]
 }
+puts "restitch: [llength $unkept] critical launchers at chain ends keep no hop: [join $unkept {, }]"
 foreach entry [lsort -index 1 -command {apply {{a b} {
   expr {[lindex $a 0] != [lindex $b 0] ? [lindex $a 0] - [lindex $b 0] : [lindex $a 1] - [lindex $b 1]}
 }}} $critical_order] {
   set name [lindex $entry 0]
   set successor [dict get $old_successor $name]
-  if {[dict exists $ends [$successor getName]]} {
-    error "eco: [plain $name] launches a critical path into the chain end [plain [$successor getName]]"
-  }
   set from [lsearch -exact $body $successor]
   set body [lreplace $body $from $from]
   set to [lsearch -exact $body [$block findInst $name]]
   set body [linsert $body [expr {$to + 1}] $successor]
   dict set kept_hops [$successor getName] 1
 }
-puts "eco: [dict size $kept_hops] hops kept behind critical launchers"
+puts "restitch: [dict size $kept_hops] hops kept behind critical launchers"
 
 # The rest of the order is cut into the chains' bodies at today's lengths. Each body goes to the chain
 # whose kept ends lie nearest its own ends, by swaps from a greedy start.
@@ -409,7 +414,7 @@ foreach segment $segments chain $assignment {
 set new_successor [dict create]
 dict for {chain flops} $new_chains {
   if {[llength $flops] != [dict get $chains $chain length]} {
-    error "eco: chain $chain has [llength $flops] flops against [dict get $chains $chain length]"
+    error "restitch: chain $chain has [llength $flops] flops against [dict get $chains $chain length]"
   }
   foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
     dict set new_successor [$flop getName] $next
@@ -423,13 +428,16 @@ dict for {name slack} $critical {
   set flop [$block findInst $name]
   set old [dict get $old_successor $name]
   set new [dict get $new_successor $name]
-  if {[distance $flop $new] > [distance $flop $old]} {
-    lappend farther [format "%s (%.1f ps): %.1f um against %.1f um" [plain $name] $slack \
-      [expr {double([distance $flop $new]) / $dbu}] [expr {double([distance $flop $old]) / $dbu}]]
+  set hop [format "%s (%.1f ps): %.1f um against %.1f um" [plain $name] $slack \
+    [expr {double([distance $flop $new]) / $dbu}] [expr {double([distance $flop $old]) / $dbu}]]
+  if {[dict exists $unkept_names $name]} {
+    puts "restitch: new hop of a critical launcher at a chain end, $hop"
+  } elseif {[distance $flop $new] > [distance $flop $old]} {
+    lappend farther $hop
   }
 }
 if {[llength $farther]} {
-  error "eco: [llength $farther] critical launchers get a farther successor: [join [lrange $farther 0 4] {; }]"
+  error "restitch: [llength $farther] critical launchers get a farther successor: [join [lrange $farther 0 4] {; }]"
 }
 set crossings 0
 set same 0
@@ -441,7 +449,7 @@ dict for {name next} $new_successor {
     incr crossings
   }
 }
-puts "eco: hops within a leaf $same, between leaves $crossings"
+puts "restitch: hops within a leaf $same, between leaves $crossings"
 
 # fill goes, and comes back once the new cells are placed
 remove_fillers
@@ -492,7 +500,7 @@ while {[llength $candidates]} {
   dict set touched [$input getName] 1
   lappend candidates [$input getName]
 }
-puts "eco: [llength $removed] buffers and inverters removed from the old hops"
+puts "restitch: [llength $removed] buffers and inverters removed from the old hops"
 
 # the new hops. A hop longer than the limit gets a buffer beside its launching flop, so that the
 # launching net keeps a short branch, and a repeater every 200 um after it: the first sign-off of the
@@ -542,7 +550,7 @@ dict for {chain flops} $new_chains {
   }
 }
 global_connect
-puts "eco: $hop_count buffers on long hops"
+puts "restitch: $hop_count buffers on long hops"
 
 # only the given cells move: every other cell is locked while they are legalized
 proc legalize {movable} {
@@ -584,7 +592,7 @@ proc reroute {movable} {
   set ::touched [dict create]
   global_route -end_incremental
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $::eco_build/final/drc.rpt
+    -output_drc $::out/drc.rpt
 }
 
 legalize $added
@@ -625,7 +633,7 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend misses [list $flop $slack]
     }
   }
-  puts [format "eco: hold round %d, %d scan inputs under %.1f ps" $round [llength $misses] $hold_margin]
+  puts [format "restitch: hold round %d, %d scan inputs under %.1f ps" $round [llength $misses] $hold_margin]
   if {![llength $misses]} {
     break
   }
@@ -657,14 +665,14 @@ for {set round 1} {$round <= 4} {incr round} {
   reroute $padded
 }
 if {[llength $misses]} {
-  error "eco: [llength $misses] scan inputs still miss hold after the last round"
+  error "restitch: [llength $misses] scan inputs still miss hold after the last round"
 }
 
 # slew and load of the new wires, which the last round's extraction times
 with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
 puts $electrical
 if {[string match "*VIOLATED*" $electrical]} {
-  error "eco: slew or capacitance over its limit after the hold rounds"
+  error "restitch: slew or capacitance over its limit after the hold rounds"
 }
 
 # fill every row again, so that each n-well reaches a tap
@@ -676,12 +684,12 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5
 report_checks -path_delay min -group_path_count 5
 
-write_db $eco_build/final/$design.odb
-write_def $eco_build/final/$design.def
-write_verilog $eco_build/final/$design.v
+write_db $out/$design.odb
+write_def $out/$design.def
+write_verilog $out/$design.v
 
-# the new chain list, in today's form
-set list [open $eco_build/final/scan_chains.txt w]
+# the new chain list, in the placement stage's form
+set list [open $out/scan_chains.txt w]
 puts $list "# chain index, scan_in, scan_out, length, scan_out inverted against scan_in"
 puts $list "# then each flop from scan_in: chain index, position, instance, QN inverted against scan_in"
 foreach chain $chain_ids {
@@ -696,8 +704,8 @@ foreach chain $chain_ids {
 }
 close $list
 
-# what the eco changed, by cell and net
-set report [open $eco_build/final/eco_changes.txt w]
+# what the re-stitch changed, by cell and net
+set report [open $out/restitch_changes.txt w]
 puts $report "# cells removed: [llength $removed], buffers and inverters of the old scan hops"
 foreach cell $removed {
   puts $report "removed [lindex $cell 0] [lindex $cell 1]"
@@ -732,4 +740,4 @@ dict for {kind names} $net_kinds {
   }
 }
 close $report
-puts "eco: [llength $removed] cells removed, [dict size $added] added, [dict size $rerouted] nets rerouted"
+puts "restitch: [llength $removed] cells removed, [dict size $added] added, [dict size $rerouted] nets rerouted"

@@ -3,6 +3,8 @@ set scan_and_master AND2x2_ASAP7_75t_R
 set scan_buffer_master BUFx4_ASAP7_75t_R
 set scan_buffer_fanout 24
 
+source [file join [file dirname [info script]] scan_pins.tcl]
+
 proc db_insts {pattern} {
   set insts {}
   foreach cell [get_cells -filter "ref_name =~ $pattern"] {
@@ -170,10 +172,10 @@ proc stitch_scan_chains {list_file} {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
 
-    # both pins over the strip's middle on the north edge
-    set middle [expr {([lindex $strip 0 1] + [lindex $strip end 1]) / 2.0 / $dbu}]
-    foreach port [list $scan_in $scan_out] offset {-0.24 0.24} {
-      place_pin -pin_name [$port getName] -layer M5 -location [list [expr {$middle + $offset}] [expr {$die_top / double($dbu)}]] \
+    # both pins on the north edge over the strip, where release 1.0's layout put them
+    foreach port [list $scan_in $scan_out] {
+      place_pin -pin_name [$port getName] -layer M5 \
+        -location [list [dict get $::scan_pin_x [$port getName]] [expr {$die_top / double($dbu)}]] \
         -pin_size {0.024 0.2} -force_to_die_boundary
     }
   }

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Holds the re-stitched layout of release 1.2 to its targets, against release 1.1's sign-off figures."""
+"""Holds a layout whose chains are stitched by clock leaf to the re-stitch targets: hop cells and routed logic
+cells from the layout, and power, slack and port registers against an earlier sign-off report."""
 
 import argparse
 import json

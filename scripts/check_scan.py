@@ -88,7 +88,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/kosrae_fec", help="the flow's build folder")
     parser.add_argument("--netlist", help="netlist (default: the latest of final, route, cts and place)")
-    parser.add_argument("--chains", help="chain list (default: BUILD/place/scan_chains.txt)")
+    parser.add_argument("--chains", help="chain list (default: the one beside the netlist, else BUILD/place/scan_chains.txt)")
     parser.add_argument("--out", default="build/checks/scan", help="scratch folder")
     parser.add_argument("--simulate", default=os.environ.get("SIMULATE", "tools/simulate.sh"))
     parser.add_argument("--kit", default=os.path.join(os.environ.get("PLATFORM_DIR", os.path.join(
@@ -104,7 +104,11 @@ def main():
         netlist = found[0]
     if not os.path.exists(netlist):
         fail(f"no netlist {netlist}")
-    chains = read_chains(args.chains or os.path.join(args.build, "place", "scan_chains.txt"))
+    # the chain list of the netlist's own stage, since the final stage stitches the chains again
+    chain_list = args.chains or os.path.join(os.path.dirname(netlist), "scan_chains.txt")
+    if not args.chains and not os.path.exists(chain_list):
+        chain_list = os.path.join(args.build, "place", "scan_chains.txt")
+    chains = read_chains(chain_list)
     for model in SRAM_MODELS:
         if not os.path.exists(model):
             fail(f"no SRAM model {model}")

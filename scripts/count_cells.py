@@ -14,9 +14,10 @@ STAGES = (
     ("place", "place/place.log", "place"),
     ("cts", "cts/cts.log", "cts"),
     ("route", "route/route.log", "route"),
-    ("final", "final/eco.log", "ECO"),
+    ("eco", "eco/eco.log", "ECO"),
+    ("final", "final/restitch.log", "re-stitch"),
 )
-COLUMNS = ("floorplan", "place", "cts", "route", "ECO")
+COLUMNS = ("floorplan", "place", "cts", "route", "ECO", "re-stitch")
 COLUMN_OF = {stage: column for stage, _, column in STAGES}
 CELL_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
              "asap7sc7p5t_28_SL_1x_220121a.lef")
@@ -38,19 +39,23 @@ SETUP_LOGIC = "setup repair logic (remap*)"
 HOLD = "hold buffers (hold*)"
 CLOCK_TREE = "clock tree buffers (clkbuf_*)"
 SRAM_CLOCK = "SRAM clock buffers (sram_clock_buffer_*)"
+SCAN_HOPS = "scan hop buffers (scan_hop_buffer_*)"
+SCAN_HOLD = "scan hold cells (scan_hold_*)"
 FILLER = "fill (FILLER_*)"
 KINDS = (TAPS, PORTS, CHAIN_ENDS, SCAN_TREE, TIES, PLACE_REPAIR, DESIGN_REPAIR, SETUP_BUFFERS,
-         SETUP_LOGIC, HOLD, CLOCK_TREE, SRAM_CLOCK, FILLER)
+         SETUP_LOGIC, HOLD, CLOCK_TREE, SRAM_CLOCK, SCAN_HOPS, SCAN_HOLD, FILLER)
 PHYSICAL_KINDS = (TAPS, FILLER)
 REPAIR_BUFFER = re.compile(r"^(rebuffer|load_slew|wire)\d+$")
 NAME_RULES = (
     (TAPS, r"^(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\d+_\d+", {"floorplan"}),
-    (FILLER, r"^FILLER_\d+_\d+$", {"final"}),
+    (FILLER, r"^FILLER_\d+_\d+$", {"eco", "final"}),
     (PORTS, r"^(input|output)\d+$", {"place"}),
     (CHAIN_ENDS, r"^scan_out_gate_\d+$", {"place"}),
     (SCAN_TREE, r"^scan_en_buffer_\d+_\d+$", {"place"}),
     (CLOCK_TREE, r"^clkbuf_\w+$", {"cts"}),
     (SRAM_CLOCK, r"^sram_clock_buffer_\d+$", {"cts"}),
+    (SCAN_HOPS, r"^scan_hop_buffer_\d+$", {"final"}),
+    (SCAN_HOLD, r"^scan_hold_\d+$", {"final"}),
     (HOLD, r"^hold\d+$", None),
 )
 # the scan_en buffers of the scan step do not survive placement, because the repair replaces them with
@@ -58,8 +63,8 @@ NAME_RULES = (
 LATE_RULES = (
     (PLACE_REPAIR, r"^rebuffer\d+$", {"place"}),
     (DESIGN_REPAIR, r"^(load_slew|wire)\d+$", None),
-    (SETUP_BUFFERS, r"^rebuffer\d+$", {"cts", "route", "final"}),
-    (SETUP_LOGIC, r"^remap\d+$", {"cts", "route", "final"}),
+    (SETUP_BUFFERS, r"^rebuffer\d+$", {"cts", "route", "eco"}),
+    (SETUP_LOGIC, r"^remap\d+$", {"cts", "route", "eco"}),
 )
 
 
@@ -416,7 +421,7 @@ def main():
                      for column in COLUMNS]
     rows.append(["removed logic cells", ""] + [count(-value) for value in removed_logic]
                 + [count(-sum(removed_logic))])
-    after = [logic["pdn"], logic["place"], logic["cts"], logic["route"], logic["final"]]
+    after = [logic["pdn"], logic["place"], logic["cts"], logic["route"], logic["eco"], logic["final"]]
     rows.append(["logic cells after the stage", count(synth_logic)] + [count(value) for value in after] + [""])
     for key, label in (("scan", "name kept: scan flop swap"), ("resized", "name kept: resized or Vt swapped")):
         counts = [swapped[column][key] for column in COLUMNS]
@@ -442,7 +447,7 @@ def main():
 
     rows = []
     for stage, label in (("synthesis", "synthesis"), ("pdn", "floorplan"), ("place", "place"), ("cts", "cts"),
-                         ("route", "route"), ("final", "ECO")):
+                         ("route", "route"), ("eco", "ECO"), ("final", "re-stitch")):
         totals = areas[stage]
         used = totals["logic"] + totals["tap"] + totals["sram"]
         number = synth_logic if stage == "synthesis" else logic[stage]
@@ -505,7 +510,7 @@ def main():
 
     check("cts", "clock tree buffers", r"CTS-0018\]\s+Created (\d+) clock buffers", added["cts"][CLOCK_TREE],
           "equal")
-    for stage in ("cts", "route", "final"):
+    for stage in ("cts", "route", "eco"):
         check(stage, "design repair buffers", r"RSZ-0038\] Inserted (\d+) buffers in \d+ nets",
               added_matching(stage, r"^(load_slew|wire)$"), "at most", required=False)
         check(stage, "setup repair buffers", r"RSZ-0040\] Inserted (\d+) buffers\.",
@@ -514,7 +519,13 @@ def main():
               "at most", required=False)
         check(stage, "buffers and inverters gone", r"RSZ-0059\] Removed (\d+) buffers", removed_buffers[stage],
               "shown", required=False)
-    check("final", "fill", r"DPL-0001\] Placed (\d+) filler instances", added["ECO"][FILLER], "equal")
+    check("eco", "fill", r"DPL-0001\] Placed (\d+) filler instances", added["ECO"][FILLER], "equal")
+    check("final", "scan hop buffers", r"^restitch: (\d+) buffers on long hops", added["re-stitch"][SCAN_HOPS], "equal")
+    check("final", "buffers and inverters gone", r"^restitch: (\d+) buffers and inverters removed",
+          removed_buffers["final"], "equal")
+    # the re-stitch takes the fill out and places it again, so the log counts all of it
+    check("final", "fill placed again", r"DPL-0001\] Placed (\d+) filler instances", added["re-stitch"][FILLER],
+          "shown")
 
     print("Log figures against the DEF")
     print()

@@ -26,7 +26,9 @@ else
   echo "sign-off: no report at $report"
   failed=1
 fi
-verdict floorplan python3 scripts/check_floorplan.py --build "$build"
+verdict floorplan python3 scripts/check_floorplan.py --build "$build" --place "$build/final/kosrae_fec.def" \
+  --chains "$build/final/scan_chains.txt"
+verdict restitch make -s check-targets
 verdict scan make -s check-scan
 verdict four-state make -s check-xprop
 verdict four-state-netlist make -s check-xprop-netlist
@@ -38,4 +40,5 @@ verdict views-read make -s read-views
 verdict cells make -s count-cells
 verdict clock-report make -s report-clock
 verdict equivalence bash -c "make -s equiv EQUIV_STAGE=final && grep -h Verdict $build/equiv/final.log"
+verdict protocol-models bash -c "make -s model && make -s -C model/murphi counterexamples"
 exit $failed

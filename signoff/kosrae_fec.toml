@@ -45,8 +45,8 @@ says = "FAIL macro orientations legal"
 [[fault]]
 name = "scan_inputs_swapped"
 build = "python3 tests/faults/swap_scan_inputs.py"
-needs = ["build/kosrae_fec/final/kosrae_fec.v", "build/kosrae_fec/place/scan_chains.txt"]
-command = "python3 scripts/check_scan.py --netlist build/kosrae_fec/final/kosrae_fec.v --chains build/kosrae_fec/place/scan_chains.txt --out build/checks/scan_fault"
+needs = ["build/kosrae_fec/final/kosrae_fec.v", "build/kosrae_fec/final/scan_chains.txt"]
+command = "python3 scripts/check_scan.py --netlist build/kosrae_fec/final/kosrae_fec.v --chains build/kosrae_fec/final/scan_chains.txt --out build/checks/scan_fault"
 says = "FAIL scan shift"
 
 [[fault]]
@@ -86,3 +86,26 @@ says = "FAIL four-state bench"
 name = "short_first_reset"
 patch = "tests/faults/short_first_reset.patch"
 fails = "bench"
+
+[[fault]]
+name = "transfer_word_release"
+patch = "tests/faults/transfer_word_release.patch"
+fails = "bench"
+
+[[fault]]
+name = "boundary_applies_results"
+patch = "tests/faults/boundary_applies_results.patch"
+fails = "bench"
+
+[[fault]]
+name = "period_check_restart"
+patch = "tests/faults/period_check_restart.patch"
+fails = "bench"
+
+[[fault]]
+name = "chain_list_stale"
+build = "cp build/kosrae_fec/place/scan_chains.txt build/kosrae_fec/final/scan_chains.txt"
+needs = ["build/kosrae_fec/final/kosrae_fec.v", "build/kosrae_fec/final/scan_chains.txt",
+         "build/kosrae_fec/place/scan_chains.txt"]
+command = "python3 scripts/check_scan.py --netlist build/kosrae_fec/final/kosrae_fec.v --chains build/kosrae_fec/final/scan_chains.txt --out build/checks/scan_stale_fault"
+says = "FAIL scan shift"

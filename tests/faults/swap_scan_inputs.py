@@ -5,7 +5,7 @@ import re
 import sys
 
 NETLIST = "build/kosrae_fec/final/kosrae_fec.v"
-CHAINS = "build/kosrae_fec/place/scan_chains.txt"
+CHAINS = "build/kosrae_fec/final/scan_chains.txt"
 CHAIN = 3
 POSITION = 100
 
