@@ -11,11 +11,12 @@ added the rows R2-1 to R2-3, and the protocol models added M-1 to M-4, each a
 trace that they found against the rules as first written. The register change
 of release 1.1 added E-1 to E-6: its cases were worked through the interface
 specification as revision 2 states it, each against the rules of both
-revisions. The scan re-stitch of release 1.2 added SR-1 to SR-5 from a
-reading of its plan, and SR-6 to SR-8, hazards of the plan worked through it
-before the ECO's first run. The transfer rule of release 1.3 added XR-1 and
-XR-2 from a reading of the changed specification and RTL with simulations of
-a copy, in which no fault of the patch or the ECO was found.
+revisions. The scan re-stitch, first an ECO of release 1.2 and now the
+flow's last stage, added SR-1 to SR-5 from a reading of its plan, and SR-6 to
+SR-8, hazards of the plan worked through it before its first run. XR-1 to
+XR-3 cover the boundary phase and the drain's check of the output's period:
+the transfer rule of release 1.3 added XR-1 and XR-2, and two faults of the
+drain, each shown by a failing bench case, rewrote XR-1 and added XR-3.
 
 .. list-table::
    :header-rows: 1
@@ -276,22 +277,21 @@ a copy, in which no fault of the patch or the ECO was found.
        ECO. Goals bounded from 1,550 leaf crossings and 8,346 removed cells
        fall short by ten times, and could not be widened after the first run.
      - high
-     - The goals come from a trial of the ECO stage in the working build,
-       set before the first sign-off run of the ECO: 7,757 cells removed, 37
-       added, 20,198 nets with changed pins and 27,567 with changed wiring,
-       neighbours included, with the margins stated in the configuration.
-     - the goals check of ``signoff/kosrae_fec_scan.toml``
+     - The re-stitch is the flow's last stage, so sign-off sets no goals on
+       the cells and nets that it changes. The stage lists them in
+       ``final/restitch_changes.txt``.
+     - record E2 (the ECO of release 1.2, whose goals came from a trial)
    * - SR-2
      - Hold repaired before the reroute rests on the route estimate, which
        read hold 30 ps better than extraction at FF in release 1.0. A
        crossing hop left at 0 to +10 ps on the estimate reads negative at
        sign-off, against release 1.1's +14.4 ps.
      - high
-     - The ECO stage reroutes, extracts, and pads each scan input under
-       6 ps of hold at SS, TT or FF with delay cells beside its flip-flop,
-       then reroutes and extracts again until none is under.
-     - sign-off hold at SS, TT and FF in both modes; the ECO stage's hold
-       rounds (record E2)
+     - The re-stitch stage reroutes, extracts, and pads each scan input
+       under 6 ps of hold at SS, TT or FF with delay cells beside its
+       flip-flop, then reroutes and extracts again until none is under.
+     - sign-off hold at SS, TT and FF in both modes; the stage's hold
+       rounds
    * - SR-3
      - Release 1.1's worst setup path (+23.1 ps) is the configuration
        counter's increment, launched by a scan flip-flop's ``QN``. A scan
@@ -300,30 +300,33 @@ a copy, in which no fault of the patch or the ECO was found.
      - medium
      - Flip-flops that launch paths within 30 ps of the worst slack keep
        their successor and the hop between them as it is, so that their
-       output nets keep their wires. The ECO stage finds them on its own
-       extracted timing of the start (12 in release 1.1).
-     - sign-off setup at SS; the setup goal of the ECO's configuration;
-       ``make scan-check-targets``
+       output nets keep their wires. The re-stitch stage finds them on its
+       own extracted timing of the routed database. A chain's first
+       flip-flop, or one whose successor ends a chain, cannot keep its hop
+       while the chain ends stay, and its hop is rewired like any other; the
+       stage lists each one in its log.
+     - sign-off setup at SS
    * - SR-4
      - In ``shift`` each chain's first and last flip-flop are the port
        registers of ``scan_in`` and ``scan_out``, held to 30 ps from the mean
        clock arrival. Ends chosen by tree order can land in the latest gated
        leaves, about 30 ps from the mean.
      - medium
-     - Each chain keeps today's first and last flip-flop (within 13.3 ps),
+     - Each chain keeps the first and last flip-flop that placement gave it,
        and the gate at each ``scan_out`` stays.
-     - sign-off port skew in ``shift``; ``make scan-check-targets`` (30 ps in
-       both modes)
+     - sign-off port skew in both modes
    * - SR-5
      - A new full layout that orders chains only after the tree has no
        chains at placement, where CI's floorplan and scan checks run, so CI
        fails.
      - low
-     - A new layout stitches by strip at placement and re-stitches by leaf
-       right after the tree, before the tree stage's hold repair. Releases
-       1.0 to 1.2 keep release 1.0's flow, which stitches by strip, so the
-       rule waits for the next full layout.
-     - CI's placed-design checks (floorplan, scan shift)
+     - The flow stitches by strip at placement, where CI's checks run, and
+       stitches again by leaf in its last stage, on the routed database.
+       Re-stitching right after the tree, before the hold repair of the tree
+       and route stages, would spare the hold buffers that the strip chains
+       take there, and is not done.
+     - CI's placed-design checks (floorplan, scan shift); ``make
+       check-targets`` on the final layout
    * - SR-6
      - A hop joins flip-flops behind different clock gates. In ``shift``
        every gate passes the clock, since ``scan_en`` drives their test
@@ -332,56 +335,69 @@ a copy, in which no fault of the patch or the ECO was found.
        ``func`` a gate can stop the capturing flip-flop's clock while the
        launching one runs.
      - medium
-     - The ECO stage times every scan input in ``func``, where the gates'
-       enables are free and each gate adds the delay it adds in ``shift``.
-       In ``func`` the scan input is deselected, so a stopped capture clock
-       changes no state. The tree order keeps a gate's leaves together: 294
-       hops cross a gate's boundary, against 7,467 before.
-     - sign-off hold in ``shift`` at SS, TT and FF; ``make
-       scan-check-scan`` (shift through every chain of the routed netlist)
+     - The re-stitch stage times every scan input in ``func``, where the
+       gates' enables are free and each gate adds the delay it adds in
+       ``shift``. In ``func`` the scan input is deselected, so a stopped
+       capture clock changes no state. The tree order keeps a gate's leaves
+       together.
+     - sign-off hold in ``shift`` at SS, TT and FF; ``make check-scan``
+       (shift through every chain of the final netlist)
    * - SR-7
      - A flip-flop's position parity changes with the new order, so its
        ``QN`` holds the complement of what release 1.1's chain list gives
        for it. Patterns written for the old list load 9,910 of the 19,882
        flip-flops inverted.
      - medium
-     - The ECO stage writes a new chain list with each flip-flop's inversion
-       against ``scan_in``, and it is release 1.2's hand-off view. Chain
-       lengths and the inversion at each ``scan_out`` stay as they were.
-     - ``make scan-check-scan`` with the new list; the fault
-       ``chain_list_stale`` (the old list on the new netlist must fail)
+     - The re-stitch stage writes a new chain list with each flip-flop's
+       inversion against ``scan_in``, and it is the hand-off view. Chain
+       lengths and the inversion at each ``scan_out`` stay as placement gave
+       them.
+     - ``make check-scan`` with the final list; the fault
+       ``chain_list_stale`` (the placement's list on the final netlist must
+       fail)
    * - SR-8
      - The analysis times a scan input's hold in ``func`` too, with
        ``scan_en`` low: release 1.1's worst ``func`` hold at FF is a scan
        input. A hop that meets hold in ``shift`` alone still fails sign-off.
      - medium
-     - The ECO stage's hold rounds read each scan input's worst hold over
-       SS, TT and FF on the ``func`` constraints.
+     - The re-stitch stage's hold rounds read each scan input's worst hold
+       over SS, TT and FF on the ``func`` constraints.
      - sign-off hold in ``func`` at SS, TT and FF
    * - XR-1
      - The output of block ``n-6`` starts after the boundary and takes 912
        cycles, and at full rate must end before frame ``n+1`` begins, so the
-       boundary may take at most 169 cycles. The boundary bound first written
-       (480 cycles, from the queue depths) covered only the passes. With one
-       boundary held open to 200 cycles in a copy of the workload run, block
-       1 ended 31 cycles into frame 8, and at 300 cycles its payload was
-       wrong from beat 815 and the drain's access checks fired.
-     - medium
-     - The Window schedule states the output's limit of 169 cycles, and an
-       assertion in the drain checks in every run that the output ends
-       inside its period. The queue depths bound the boundary by 490 cycles
-       only, so the limit is checked and not proven; the longest boundary
-       seen is 113 cycles, in the dense run. Starting the output once no flip
-       to block ``n-6`` is pending would remove the limit, and is left to a
-       later change of the drain.
-     - the drain's assertion in every bench run, seen to fail with the
-       boundary held to 200 cycles and to pass at 150 in a copy
+       boundary may take at most 169 cycles. With the boundary waiting until
+       every queued result had been applied, a full-rate load of 384 errors
+       a block, each column codeword correcting three bits in three rows,
+       held it to 177 to 244 cycles in the two periods after ``OUTER_EN``
+       returned to 1: the output of block ``n-6`` ran into the fill of block
+       ``n+1``, and 446 payload bits that were right at the inner decoder's
+       output left flipped.
+     - high
+     - A result that the sequencer takes during the boundary is dropped
+       without any change, and its codeword is read again on a later sweep
+       while its group is in the window. The Window schedule derives a bound
+       of 139 cycles from the queues, the drain's row work and the held
+       result, 30 cycles inside the output's limit. The drain's assertion
+       checks in every run that the output ends inside its period.
+     - bench ``toggle`` (that load, with ``OUTER_EN`` off for two periods in
+       four); the testbench's check of every boundary against 139 cycles;
+       the fault ``boundary_applies_results``, which the bench must fail
    * - XR-2
-     - The bound counted 14 results per decoder, but the sequencer can hold
-       a fifteenth result outside both queues' credit. With 14
-       three-position results in each queue and one held, 29 results give 87
-       work cycles and the stated total did not follow.
+     - The sequencer can hold a result outside both queues' credit when the
+       boundary begins, so a bound that counts only the queued results is
+       short by that result's work.
      - low
-     - The Window schedule counts 29 results and 87 work cycles, which gives
-       490 cycles.
+     - The held result is finished during the boundary, and the Window
+       schedule's bound counts its three work cycles and three row writes.
      - reading of the reader's credit and the sequencer
+   * - XR-3
+     - A restart that cuts a block being sent clears the period slot. In a
+       period whose slot is not 0, the drain's check that the output ends
+       inside its period compared the cleared slot with the last one in the
+       cycle after the restart and failed on legal input.
+     - medium
+     - The check passes over the cycle after a restart, in which the slot
+       can change only by the restart.
+     - bench ``cut`` (a restart that cuts block 3 in period 9, slot 2); the
+       fault ``period_check_restart``, which the bench must fail

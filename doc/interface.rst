@@ -71,12 +71,11 @@ Each block gives 912 beats, the first with ``pay_sof``. Payload bit
 output has no back-pressure. In period ``n`` the block ``n - 6`` is sent,
 starting after the period's boundary phase. A block begins 20 cycles plus
 the boundary after the cycle in which codeword 0 of frame ``n`` has its second
-beat transferred. From release 1.3 on the queue depths bound the boundary by
-490 cycles, so a block begins at most 510 cycles after that cycle. At full
-input rate a block ends before frame ``n+1`` begins only if the boundary is at
-most 169 cycles (specification, Window schedule), which is checked in
-simulation but not proven. Its beats follow in consecutive cycles except
-where the row read falls behind.
+beat transferred. The boundary lasts at most 139 cycles (specification,
+Window schedule), so a block begins at most 159 cycles after that cycle, and
+at full input rate it ends at least 30 cycles before frame ``n+1`` begins.
+Its beats follow in consecutive cycles except where the row read falls
+behind.
 
 At full input rate a block leaves every 1,102 cycles, one inner codeword every
 two cycles.
@@ -175,7 +174,7 @@ issued, and the payload is the inner decoder's output.
 ``ID``       release       counters
 ===========  ============  ==========================================================================
 0x4B460001   1.0           a write of any value clears a counter; a read has no side effect
-0x4B460002   1.1           a read clears a counter as well as a write, so that reads in a row lose no
+0x4B460002   1.1 and 2.0   a read clears a counter as well as a write, so that reads in a row lose no
                            event
 ===========  ============  ==========================================================================
 

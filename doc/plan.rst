@@ -265,10 +265,9 @@ Configuration link
 
 The link parses request packets, reads and writes the registers, and returns
 one response packet per request, in order. The counters are in this unit.
-Release 1.0 (``ID`` 0x4B460001) clears a counter on a write, and release 1.1
-(``ID`` 0x4B460002) on a read as well, keeping an event of the read's own
-cycle as the first count of the new value. The interface specification gives
-both rules.
+A read of a counter clears it as well as a write, keeping an event of the
+read's own cycle as the first count of the new value (``ID`` 0x4B460002). The
+interface specification also gives the write-only rule of ``ID`` 0x4B460001.
 
 Memories
 --------
@@ -305,12 +304,13 @@ window, and block ``n-6`` drains. Groups ``n-4`` to ``n-1`` are decoded from
 the syndrome SRAMs and the bank holds group ``n``, which is still being built.
 Each period runs these phases in order.
 
-1. Boundary. Group ``n-5`` retires. No decoder read is issued, and the phase
-   ends when every decoder pipeline, result queue, sequencer step, update
-   queue, read-modify-write, bank update and queued flip is empty. Updates for
-   group ``n-1`` that drain in this phase go to the bank, which still holds
-   group ``n-1``. The phase takes the read latency plus the queued work (see
-   below for its limits).
+1. Boundary. Group ``n-5`` retires. No decoder read is issued, and a result
+   that the sequencer takes from a result queue in this phase is dropped
+   without any change. The phase ends when every decoder pipeline, result
+   queue, sequencer step, update queue, read-modify-write, bank update and
+   queued flip is empty. Updates for group ``n-1`` that drain in this phase go
+   to the bank, which still holds group ``n-1``. The phase takes at most 139
+   cycles (see below).
 2. Transfer (265 cycles). Group ``n-1`` moves from the bank and the rows of
    block ``n-1`` into SRAM ``(n-1) mod 4``, which group ``n-5`` has left, one
    word a cycle. Decoding of groups ``n-4`` to ``n-2`` resumes. The output of
@@ -333,23 +333,45 @@ begins, which comes 14 cycles before period ``n+1``. This leaves the boundary
 at most 169 cycles at full rate. An assertion in the drain checks that the
 output ends inside its period.
 
-The queue depths bound the boundary less tightly. A decoder issues a read only
-while it has credit for every read in flight, so when reads stop at most 14
-results per decoder (the BCH latency plus four) are in flight or queued, and
-the sequencer may hold one more. These 29 results make at most 87 work cycles
-of the sequencer and 29 cycles to accept or drop them. A work cycle waits at
-most four cycles for a slot in an update queue (behind one read-modify-write
-of the same word) or for the flip register (the drain frees a row entry
-within four cycles), so the work takes at most 435 cycles. With the read
-latency (16 cycles) and the last writes this gives at most 490 cycles, which
-keeps the passes inside the period (1 + 490 + 265 + 263 = 1,019 of 1,102
-cycles) but does not reach the output's limit of 169. No bound of 169 or less
-has been derived. A copy of release 1.3's RTL that prints its phase changes
-gave boundaries of 16 to 25 cycles in the testbench's workload run and up to
-113 in its dense run, and transfers of 264 and 265 cycles in both. Releases
-1.0 to 1.2 release a waiting update as soon as the transfer has written its
-own word, so their transfer is not bounded in this way (integration notes,
-Release 1.3).
+The boundary's length follows from the design and not from the load, because
+the results still queued when it begins are dropped. Counting from its first
+cycle:
+
+- No read is issued, and a read's result reaches its result queue 13 cycles
+  after the read (two registers and the BCH latency plus one), so every
+  result is queued by cycle 13. Each decoder holds at most 14 results (its
+  credit), and the sequencer drops one a cycle once it is free.
+- The sequencer first finishes the result it holds, at most three work
+  cycles. A work cycle waits for the window to settle (cycle 0 only), for a
+  slot in an update queue (the queue frees one at least every four cycles),
+  or for the flip register. The bank takes an update every cycle in this
+  phase.
+- The drain holds at most eight flips when the phase begins (four row
+  entries, three in its input buffer and the flip register), and the held
+  result adds at most three, so at most 11 row read-modify-writes remain.
+  While the drain holds a flip, a row write completes at most 11 cycles after
+  the last one: one cycle into the input buffer, one to take a row entry, up
+  to three waiting for a following flip of the same row, the read, three
+  cycles of read data and merge, one cycle that the fill may take from the
+  write port (the fill writes at most one row in four cycles), and the write.
+- The drain is empty while the held result still has work only when that
+  result waits for the window or for an update queue, at most 16 cycles in
+  all.
+
+The last row write therefore falls in cycle 137 at the latest, its entry is
+freed in the next cycle and the phase ends in the one after, so the boundary
+lasts at most 139 cycles. The rest ends earlier: the held result has its last
+work cycle once three row writes have freed room (cycle 52 at the latest),
+the queued results are dropped by cycle 81, and each update queue, eight
+updates a read-modify-write at most four cycles apart, is empty by cycle 87.
+The output's limit of 169 cycles is met with 30 to spare, and the passes take
+at most 1 + 139 + 265 + 263 = 668 of the 1,102 cycles of a period at full
+rate. The testbench checks every boundary against 139 cycles.
+
+A dropped result's codeword is read again on the next sweep while its group
+is in the window. The results of group ``n-5`` that are queued when it
+retires are lost, together with the corrections that they carry for blocks
+``n-6`` and ``n-5``.
 
 A period gives no fixed number of sweeps. A block whose groups were decoded for
 fewer than four periods, as after ``OUTER_EN`` returns to 1, may leave with
@@ -390,7 +412,9 @@ sequencer but not yet queued, or waiting for the transfer. Every update that
 the sequencer accepts marks, including a crossing update that is then dropped
 because its group has retired, and the marking also reaches a read issued in
 the same cycle. A stale result is dropped without any change and counted in
-``STALE_DROPS``, and its codeword is read again on a later sweep.
+``STALE_DROPS``, and its codeword is read again on a later sweep. A result
+taken during the boundary phase is dropped in the same way, and counted only
+if it is stale.
 
 The sequencer accepts results one at a time. When both result queues hold a
 result, decoder 0 goes first on even cycles and decoder 1 on odd ones, and a
@@ -429,6 +453,7 @@ requests that meet                         outcome
 =========================================  ===========================================================
 two updates to one syndrome word           the second waits for the first's write; both are applied in order
 update and decoder read of one word        the read's result is stale and dropped
+decode result and the boundary phase       the result is dropped unapplied when the sequencer takes it
 decode result and a later update           the result is stale and dropped
 update for group ``n-1`` during transfer   waits until the transfer has written all 256 words
 two flips to one row                       merged into one mask, or the second waits for the first's write
@@ -475,9 +500,9 @@ shift   ``scan_clk``  10 ns       1 (case analysis)
 ======  ============  ==========  ===================================
 
 Every flip-flop is a scan flip-flop without asynchronous reset, in sixteen
-chains stitched by placement. Release 1.2 re-stitches them by leaf of the
-clock tree on release 1.1's routed layout, as an ECO that keeps each chain's
-ports, length and end flip-flops. ``scan_en`` enables every clock gate's test
+chains stitched by placement. The last stage of the flow stitches them again
+by leaf of the clock tree on the routed layout, keeping each chain's ports,
+length and end flip-flops. ``scan_en`` enables every clock gate's test
 input and gates each ``scan_out``, so that the scan outputs are 0 in
 ``func``. Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind the
 ``clock_gate`` wrapper.
