@@ -57,7 +57,7 @@
       "+test=reset",
       "+test=frame_errors",
       "+test=config,toggle +seed=2",
-      "+test=overload",
+      "+test=overload,heavy",
       "+test=directed",
       "+test=chase,cut",
       "+test=patches",

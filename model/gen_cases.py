@@ -64,6 +64,12 @@ TOGGLE_COLUMN_ERRORS = 3
 TOGGLE_FIRST = 2
 TOGGLE_EVERY = 4
 TOGGLE_OFF = 2
+# The heavy case gives every block the full tile pattern of its half, 96 rows of four and all 128 columns of
+# three, under the toggle case's writes. Decoding is then too short to correct every block, so its payload
+# check lets a flipped bit leave either way.
+HEAVY_SEED = 11
+HEAVY_FRAMES = 32
+HEAVY_SIZE = (96, 128)
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(HERE, "..", "tests", "cases")
@@ -935,17 +941,17 @@ def toggle_pattern(generator, half, size):
     return chosen
 
 
-def build_toggle(frames=TOGGLE_FRAMES):
+def build_tiles(frames, seed, size_of):
     # Even blocks take their errors in rows and columns 0 to 127, odd blocks in 128 to 255, so column c of
     # block i holds three or none and row c of block i+1 none, and each column codeword with errors corrects
     # all three in one decode. A row with errors holds four and fails until a column codeword has fixed one
     # of them. Errors are placed before the inner encoder, as in the dense case.
-    transmission = link.Transmission(frames, TOGGLE_SEED)
-    generator = np.random.Generator(np.random.PCG64(np.random.SeedSequence([TOGGLE_SEED, 1])))
+    transmission = link.Transmission(frames, seed)
+    generator = np.random.Generator(np.random.PCG64(np.random.SeedSequence([seed, 1])))
     nibbles = []
     errors = []
     for k, block in enumerate(transmission.blocks):
-        chosen = toggle_pattern(generator, (k % 2) * (ROWS // 2), toggle_size(k))
+        chosen = toggle_pattern(generator, (k % 2) * (ROWS // 2), size_of(k))
         errors.append(chosen)
         received = block.copy()
         for r, c in chosen:
@@ -954,6 +960,14 @@ def build_toggle(frames=TOGGLE_FRAMES):
         reliability = generator.integers(0, 8, size=codewords.shape, dtype=np.uint8)
         nibbles.append((codewords << 3) | reliability)
     return transmission, nibbles, errors
+
+
+def build_toggle(frames=TOGGLE_FRAMES):
+    return build_tiles(frames, TOGGLE_SEED, toggle_size)
+
+
+def build_heavy(frames=HEAVY_FRAMES):
+    return build_tiles(frames, HEAVY_SEED, lambda block: HEAVY_SIZE)
 
 
 def receive_in_periods(frames_nibbles, test_patterns, periods, sweeps=1, newest_first=False):
@@ -970,7 +984,7 @@ def receive_in_periods(frames_nibbles, test_patterns, periods, sweeps=1, newest_
     return outputs, inner_fails, decoder
 
 
-def check_toggle(transmission, nibbles, errors, test_patterns):
+def check_tiles(transmission, nibbles, errors, test_patterns, size_of):
     # the inner decoder changes nothing, and the errors are those placed
     half = ROWS // 2
     found = []
@@ -981,7 +995,7 @@ def check_toggle(transmission, nibbles, errors, test_patterns):
         wrong = frame.block_of(hard[:, : inner.INFO_BITS]) != transmission.blocks[k]
         assert {(int(r), int(c)) for r, c in np.argwhere(wrong)} == errors[k]
         inside = wrong[half:, half:] if k % 2 else wrong[:half, :half]
-        count_rows, count_columns = toggle_size(k)
+        count_rows, count_columns = size_of(k)
         assert inside.sum() == wrong.sum() == count_rows * TOGGLE_ROW_ERRORS
         assert sorted(inside.sum(axis=0)) == [0] * (half - count_columns) + [TOGGLE_COLUMN_ERRORS] * count_columns
         assert sorted(inside.sum(axis=1)) == [0] * (half - count_rows) + [TOGGLE_ROW_ERRORS] * count_rows
@@ -994,11 +1008,16 @@ def check_toggle(transmission, nibbles, errors, test_patterns):
         assert not (columns * rows).any()
         assert set(columns) | set(rows) == {0, TOGGLE_COLUMN_ERRORS, TOGGLE_ROW_ERRORS}
 
-    # Every block has one period in its window that decodes from start to end, and the model gives back
-    # the sent payload in three orders of decoding.
+    # every block has one period in its window that decodes from start to end
     periods = toggle_periods(len(nibbles))
     for k in range(1, len(nibbles) - 6):
         assert len(periods & set(range(k + 2, k + 6))) == 1
+    return periods
+
+
+def check_toggle(transmission, nibbles, errors, test_patterns):
+    # the model gives back the sent payload in three orders of decoding
+    periods = check_tiles(transmission, nibbles, errors, test_patterns, toggle_size)
     for sweeps, newest in ((1, False), (2, False), (3, True)):
         outputs, inner_fails, decoder = receive_in_periods(nibbles, test_patterns, periods, sweeps, newest)
         assert inner_fails == 0 and decoder.stats["failures"] > 0
@@ -1006,6 +1025,31 @@ def check_toggle(transmission, nibbles, errors, test_patterns):
         for k, payload in outputs.items():
             assert (payload == transmission.payload[k].reshape(-1)).all()
     print("toggle         periods decoding from start to end: %s" % " ".join(str(n) for n in sorted(periods)))
+
+
+def flipped_payload(transmission, errors):
+    # payload bits of each output block that were flipped before the inner encoder
+    flips = {}
+    for k in transmission.expected_blocks():
+        wrong = np.zeros((ROWS, ROWS), dtype=np.uint8)
+        for r, c in errors[k]:
+            wrong[r, c] = 1
+        flips[k] = staircase.payload_of(wrong)
+    return flips
+
+
+def check_heavy(transmission, nibbles, errors, test_patterns):
+    # The model decodes each modelled period with a whole sweep and gives back the sent payload in three
+    # orders, as in the toggle case. The hardware reads less than that in a period under this load.
+    periods = check_tiles(transmission, nibbles, errors, test_patterns, lambda block: HEAVY_SIZE)
+    for sweeps, newest in ((1, False), (2, False), (3, True)):
+        outputs, inner_fails, decoder = receive_in_periods(nibbles, test_patterns, periods, sweeps, newest)
+        assert inner_fails == 0 and decoder.stats["failures"] > 0
+        assert sorted(outputs) == transmission.expected_blocks()
+        for k, payload in outputs.items():
+            assert (payload == transmission.payload[k].reshape(-1)).all()
+    flips = flipped_payload(transmission, errors)
+    print("heavy          flipped payload bits %d in %d blocks" % (sum(int(f.sum()) for f in flips.values()), len(flips)))
 
 
 # meta words 5 and 6 when the count depends on the order of decoding
@@ -1045,7 +1089,7 @@ def model_outputs(frames_nibbles, test_patterns, outer_enable, first_period=0, p
     return inner_outputs(frames_nibbles, test_patterns)
 
 
-def write_case(folder, name, frames_nibbles, expected, meta, failed=()):
+def write_case(folder, name, frames_nibbles, expected, meta, failed=(), flips=None):
     lines = []
     for nibbles in frames_nibbles:
         lines += frame.beat_lines(frame.beats_of(nibbles))
@@ -1057,6 +1101,14 @@ def write_case(folder, name, frames_nibbles, expected, meta, failed=()):
     # the failed codewords, for cases that have any
     if failed:
         files.append(("fails", ["%08x" % v for v in failed]))
+
+    # the payload bits that a case may leave either way, beat by beat as in the payload file
+    if flips is not None:
+        assert sorted(flips) == sorted(expected)
+        mask = []
+        for k in sorted(flips):
+            mask += frame.payload_lines(flips[k])
+        files.append(("flips", mask))
     for suffix, content in files:
         with open(os.path.join(folder, "%s.%s.hex" % (name, suffix)), "w") as out:
             out.write("\n".join(content) + "\n")
@@ -1066,6 +1118,14 @@ def read_fails(folder, name):
     path = os.path.join(folder, name + ".fails.hex")
     if not os.path.exists(path):
         return []
+    with open(path) as stream:
+        return [int(line, 16) for line in stream]
+
+
+def read_flips(folder, name):
+    path = os.path.join(folder, name + ".flips.hex")
+    if not os.path.exists(path):
+        return None
     with open(path) as stream:
         return [int(line, 16) for line in stream]
 
@@ -1091,11 +1151,22 @@ def decode_case(folder, name, test_patterns, outer_enable, first_period=0, pause
     decoded = []
     for k in sorted(outputs):
         decoded += [int(line, 16) for line in frame.payload_lines(outputs[k])]
+
+    # where the case names flipped bits, they are exactly the bits in which the inner decoder's output
+    # differs from the expected payload
+    flips = read_flips(folder, name)
+    if flips is not None:
+        assert len(flips) == len(payload)
+        received, _ = inner_outputs(frames_nibbles, test_patterns)
+        lines = []
+        for k in sorted(received):
+            lines += [int(line, 16) for line in frame.payload_lines(received[k])]
+        assert all(a ^ b == mask for a, b, mask in zip(lines, payload, flips))
     return sum(weight(a ^ b) for a, b in zip(decoded, payload)), meta
 
 
 def generate(folder, name, transmission, frames_nibbles, test_patterns, outer_enable=True, counts=(ANY_COUNT, ANY_COUNT),
-             model_payload=False, first_period=0, pause=None, periods=None):
+             model_payload=False, first_period=0, pause=None, periods=None, flips=None):
     # the payload file holds the sent payload, or the model's output where the case leaves errors
     # on purpose (outer decoding off, or patterns that no component decoder may fix)
     outputs, inner_fails = model_outputs(frames_nibbles, test_patterns, outer_enable, first_period, pause, periods)
@@ -1107,14 +1178,15 @@ def generate(folder, name, transmission, frames_nibbles, test_patterns, outer_en
     meta = [len(frames_nibbles), len(outputs), inner_fails, test_patterns, link.bit_errors(transmission, frames_nibbles)]
     failed = failed_codewords(frames_nibbles, test_patterns)
     assert len(failed) == inner_fails
-    write_case(folder, name, frames_nibbles, expected, meta + list(counts), failed)
+    write_case(folder, name, frames_nibbles, expected, meta + list(counts), failed, flips)
     residual, meta = decode_case(folder, name, test_patterns, outer_enable, first_period, pause, periods)
     sizes = sum(os.path.getsize(os.path.join(folder, "%s.%s.hex" % (name, s))) for s in ("llr", "pay", "meta"))
     print("%-14s frames %2d blocks %d inner fails %5d patterns %2d bit errors %6d (%.6f) residual %6d, %d bytes" % (name, meta[0], meta[1], meta[2], meta[3], meta[4], meta[4] / (meta[0] * 551 * 128), residual, sizes))
     return residual
 
 
-CASE_NAMES = ("workload", "clean", "overload", "directed", "chase", "patches", "resume", "queued", "dense", "toggle")
+CASE_NAMES = ("workload", "clean", "overload", "directed", "chase", "patches", "resume", "queued", "dense", "toggle",
+              "heavy")
 
 
 def main():
@@ -1188,6 +1260,13 @@ def main():
         check_toggle(transmission, nibbles, errors, patterns)
         assert generate(args.out, "toggle", transmission, nibbles, patterns,
                         periods=toggle_periods(len(nibbles))) == 0
+
+    # the sent payload, with the flipped bits that may leave either way
+    if "heavy" in wanted:
+        transmission, nibbles, errors = build_heavy()
+        check_heavy(transmission, nibbles, errors, patterns)
+        assert generate(args.out, "heavy", transmission, nibbles, patterns, periods=toggle_periods(len(nibbles)),
+                        flips=flipped_payload(transmission, errors)) == 0
 
 
 if __name__ == "__main__":

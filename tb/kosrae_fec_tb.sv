@@ -100,6 +100,11 @@ module kosrae_fec_tb;
   localparam int TOGGLE_OFF = 2;
   localparam int TOGGLE_DELAY = 250;
 
+  // The heavy run must correct at least this many of its 8,508 flipped payload bits, so that it cannot pass
+  // with outer decoding dead. The mended RTL corrects 4,953 to 5,727 with writes 100 to 700 cycles into the
+  // frame (test cases, Heavy case), and the bound is about half the lowest.
+  localparam int HEAVY_MIN_CORRECTED = 2500;
+
   // the cut run: beats of frame 9 before the restart, with block 3 leaving in period 9 (slot 2), and of
   // frame 8 of the next chain, with block 2 leaving in period 8 (slot 1)
   localparam int CUT_FIRST_BEATS = 400;
@@ -248,6 +253,9 @@ module kosrae_fec_tb;
   logic [31:0]  meta_first [META_WORDS];
   logic [31:0]  meta_second [META_WORDS];
   string        case_name [2];
+  // payload bits of slot 0 that were flipped before the inner encoder, where the case gives them
+  logic [63:0]  pay_flips [MAX_BLOCKS * BLOCK_BEATS];
+  bit           flips_known = 1'b0;
   // failed codewords by 551 times the frame plus the codeword
   bit           failed_first [int];
   bit           failed_second [int];
@@ -357,6 +365,36 @@ module kosrae_fec_tb;
              name, frames, blocks, meta_word(slot, 2), meta_word(slot, 3), meta_word(slot, 4));
   endtask
 
+  // the flipped bits of a case in slot 0, as a mask over its payload file
+  task automatic load_flips(input string name, input int blocks);
+    string folder;
+    string path;
+    int total;
+
+    if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    path = {folder, "/", name, ".flips.hex"};
+    foreach (pay_flips[i]) pay_flips[i] = 'x;
+    $readmemh(path, pay_flips);
+    if (count_lines(path) != blocks * BLOCK_BEATS) begin
+      fail($sformatf("case %s: flips file does not hold %0d blocks", name, blocks));
+      finish_run();
+    end
+    total = 0;
+    for (int i = 0; i < blocks * BLOCK_BEATS; i++) begin
+      if ($isunknown(pay_flips[i])) begin
+        fail($sformatf("case %s: flips line %0d is not a 64-bit mask", name, i));
+        finish_run();
+      end
+      total += $countones(pay_flips[i]);
+    end
+    if (total == 0) begin
+      fail($sformatf("case %s: flips file names no payload bit", name));
+      finish_run();
+    end
+    flips_known = 1'b1;
+    $display("case %s: %0d payload bits flipped before the inner encoder may leave either way", name, total);
+  endtask
+
   // reset history and port state as the interface gives it
   logic       checks_on = 1'b0;
   logic [2:0] reset_history = 3'b000;
@@ -428,6 +466,12 @@ module kosrae_fec_tb;
   int  block_number = 0;
   int  block_beat = 0;
   int  block_bit_errors = 0;
+  int  block_flipped = 0;
+  int  block_residual = 0;
+  int  flipped_total = 0;
+  int  residual_total = 0;
+  int  flipped_blocks = 0;
+  int  blocks_corrected = 0;
   bit  cut_pending = 1'b0;
   int  cut_deadline = 0;
   int  payload_bit_errors = 0;
@@ -470,6 +514,8 @@ module kosrae_fec_tb;
     block_number = next_block;
     block_beat = 0;
     block_bit_errors = 0;
+    block_flipped = 0;
+    block_residual = 0;
     block_expected = next_block <= chain_blocks;
     if (!block_expected) begin
       fail($sformatf("pay_sof of block %0d, but the %s chain gives %0d blocks", next_block,
@@ -494,11 +540,20 @@ module kosrae_fec_tb;
   task automatic check_beat();
     logic [63:0] expected;
     logic [63:0] difference;
+    logic [63:0] flipped;
     int bit_index;
+
+    // an unknown bit would compare as neither right nor wrong
+    if (block_expected && $isunknown(pay_data)) begin
+      fail($sformatf("block %0d beat %0d pay_data is unknown (%h)", block_number, block_beat, pay_data));
+    end
 
     if (block_expected && !framing_only) begin
       expected = pay_line(block_slot, (block_number - 1) * BLOCK_BEATS + block_beat);
-      difference = pay_data ^ expected;
+      flipped = flips_known && block_slot == 0 ? pay_flips[(block_number - 1) * BLOCK_BEATS + block_beat] : '0;
+      block_flipped += $countones(flipped);
+      block_residual += $countones((pay_data ^ expected) & flipped);
+      difference = (pay_data ^ expected) & ~flipped;
       if (difference != '0) begin
         payload_bit_errors += $countones(difference);
         block_bit_errors += $countones(difference);
@@ -506,9 +561,10 @@ module kosrae_fec_tb;
           if (difference[i] && detail_count < DETAIL_LIMIT) begin
             detail_count++;
             bit_index = 64 * block_beat + i;
-            fail($sformatf("block %0d beat %0d pay_data[%0d] is %0d, expected %0d (payload bit %0d, row %0d, column %0d)",
+            fail($sformatf("block %0d beat %0d pay_data[%0d] is %0d, expected %0d (payload bit %0d, row %0d, column %0d%s)",
                            block_number, block_beat, i, pay_data[i], expected[i], bit_index,
-                           bit_index / PAYLOAD_COLUMNS, bit_index % PAYLOAD_COLUMNS));
+                           bit_index / PAYLOAD_COLUMNS, bit_index % PAYLOAD_COLUMNS,
+                           flips_known ? ", a bit sent right that was changed" : ""));
           end
         end
       end
@@ -529,6 +585,14 @@ module kosrae_fec_tb;
       if (block_expected && block_slot == chain_slot && !cut_pending) blocks_done++;
       if (block_bit_errors != 0) begin
         fail($sformatf("block %0d has %0d wrong payload bits", block_number, block_bit_errors));
+      end
+      if (block_expected && flips_known) begin
+        $display("block %0d: %0d of %0d flipped payload bits left uncorrected", block_number, block_residual,
+                 block_flipped);
+        flipped_total += block_flipped;
+        residual_total += block_residual;
+        flipped_blocks++;
+        if (block_residual < block_flipped) blocks_corrected++;
       end
     end
   endtask
@@ -1328,11 +1392,24 @@ module kosrae_fec_tb;
     end
   endtask
 
+  // flipped bits left over the run; a stream in which the outer code corrected nothing fails
+  task automatic check_corrected(input int blocks);
+    int corrected;
+    corrected = flipped_total - residual_total;
+    $display("flipped payload bits left uncorrected: %0d of %0d in %0d blocks, %0d corrected, %0d blocks corrected in part",
+             residual_total, flipped_total, flipped_blocks, corrected, blocks_corrected);
+    if (flipped_blocks != blocks) fail($sformatf("flipped bits counted in %0d of %0d blocks", flipped_blocks, blocks));
+    if (blocks_corrected == 0) fail("no block has any of its flipped payload bits corrected");
+    if (corrected < HEAVY_MIN_CORRECTED) begin
+      fail($sformatf("%0d flipped payload bits corrected, fewer than the %0d required", corrected, HEAVY_MIN_CORRECTED));
+    end
+  endtask
+
   // whole streams; with outer decoding off the payload is the inner decoder's output
   task automatic run_stream(input string name, input int gap, input bit framing, input int outer_rule,
                             input bit figure, input int enable_frame, input bit settled = 1'b0,
                             input int resume_frame = OUTER_NEVER, input int counter_mode = COUNTERS_SAMPLE,
-                            input bit toggled = 1'b0);
+                            input bit toggled = 1'b0, input bit flipped = 1'b0);
     int frames;
     int blocks;
     int frame_errors;
@@ -1341,6 +1418,7 @@ module kosrae_fec_tb;
     load_case(0, name);
     frames = meta_word(0, 0);
     blocks = meta_word(0, 1);
+    if (flipped) load_flips(name, blocks);
     framing_only = framing;
     watchdog_cycles = cycle + (frames * FRAME_BEATS * (1000 + 2 * gap)) / 1000 + 4000;
 
@@ -1408,6 +1486,7 @@ module kosrae_fec_tb;
       fail($sformatf("OUTER_FIXES is %0d during the column pass, %0d at the end", sampled_fixes, final_fixes));
     end
     if (framing) $display("payload bits differing from the sent payload: %0d", payload_bit_errors);
+    if (flipped) check_corrected(blocks);
 
     // whole periods from frame 7 to the last frame, each of which delivered its complete block
     if (blocks_done == blocks && blocks > 1) begin
@@ -1820,6 +1899,8 @@ module kosrae_fec_tb;
     foreach (pay_second[i]) pay_second[i] = '0;
     foreach (meta_first[i]) meta_first[i] = '0;
     foreach (meta_second[i]) meta_second[i] = '0;
+    foreach (pay_flips[i]) pay_flips[i] = '0;
+    flips_known = 1'b0;
     failed_first.delete();
     failed_second.delete();
     case_name[0] = "";
@@ -1842,6 +1923,12 @@ module kosrae_fec_tb;
     block_number = 0;
     block_beat = 0;
     block_bit_errors = 0;
+    block_flipped = 0;
+    block_residual = 0;
+    flipped_total = 0;
+    residual_total = 0;
+    flipped_blocks = 0;
+    blocks_corrected = 0;
     cut_pending = 1'b0;
     cut_deadline = 0;
     payload_bit_errors = 0;
@@ -1925,6 +2012,7 @@ module kosrae_fec_tb;
         "resume": run_stream("resume", 0, 1'b0, OUTER_BUSY, 1'b0, 7, 1'b1);
         "dense": run_stream("dense", 0, 1'b0, OUTER_BUSY, 1'b0, OUTER_ON);
         "toggle": run_stream("toggle", 0, 1'b0, OUTER_BUSY, 1'b0, OUTER_ON, 1'b0, OUTER_NEVER, COUNTERS_SAMPLE, 1'b1);
+        "heavy": run_stream("heavy", 0, 1'b0, OUTER_BUSY, 1'b0, OUTER_ON, 1'b0, OUTER_NEVER, COUNTERS_SAMPLE, 1'b1, 1'b1);
         "cut": run_cut();
         "reset": run_reset();
         "frame_errors": run_frame_errors();
