@@ -380,8 +380,10 @@ drain, each shown by a failing bench case, rewrote XR-1 and added XR-3.
        of 139 cycles from the queues, the drain's row work and the held
        result, 30 cycles inside the output's limit. The drain's assertion
        checks in every run that the output ends inside its period.
-     - bench ``toggle`` (that load, with ``OUTER_EN`` off for two periods in
-       four); the testbench's check of every boundary against 139 cycles;
+     - bench ``heavy`` (that load, with ``OUTER_EN`` off for two periods in
+       four: no bit sent right may leave wrong) and ``toggle`` (a lighter
+       load that must decode exactly); the testbench's check of every
+       boundary against 139 cycles;
        the fault ``boundary_applies_results``, which the bench must fail
    * - XR-2
      - The sequencer can hold a result outside both queues' credit when the

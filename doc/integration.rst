@@ -9,200 +9,54 @@ or flat from its netlist and SPEF. The ports and their protocols are in the
 interface specification, and the plan, budgets and floorplan are in the
 specification.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes the configuration registers and nothing else. Its ``ID``
-reads 0x4B460002, and a read of a counter clears it, so that reads in a row
-lose no event (interface specification, Registers). The block is release
-1.0's routed layout with the configuration link's new logic put in by an ECO:
-the outline, the pins and their order, the clock tree, the scan chains and
-the place of every cell that stays are unchanged.
+Release 2.0 is a new layout of the same block. For a chip that integrated an
+earlier release:
 
-=======  ==================  ===========================================================
-address  name                1.0 (``ID`` 0x4B460001) and 1.1 (``ID`` 0x4B460002)
-=======  ==================  ===========================================================
-0x00     ``ID``              0x4B460001 in 1.0, 0x4B460002 in 1.1
-0x01     ``CONTROL``         as in 1.0
-0x02     ``FRAMES``          1.0: cleared by a write; 1.1: cleared by a read or a write
-0x03     ``FRAME_ERRORS``    as ``FRAMES``
-0x04     ``INNER_FAILS``     as ``FRAMES``
-0x05     ``OUTER_FIXES``     as ``FRAMES``
-0x06     ``STALE_DROPS``     as ``FRAMES``
-0x07     ``SCRATCH``         as in 1.0
-=======  ==================  ===========================================================
+- The outline, the floorplan, the power grid, the bump landing straps and the
+  place of every pin are release 1.0's, and ``kosrae_fec.lef`` is
+  byte-identical to the abstract of releases 1.0 to 1.3.
+- The registers are those of release 1.1 (``ID`` 0x4B460002, counters
+  cleared on read; interface specification, Registers).
+- The scan chains keep their ports, lengths (1,242 or 1,243) and the
+  inversion from ``scan_in`` to ``scan_out``, but every flip-flop between the
+  ends has a new place in its chain. Patterns must be written again from
+  release 2.0's ``scan_chains.txt``.
+- Every other view (GDS, netlist, SPEF, Liberty, SDC) is written again, so
+  the chip's timing must be run again with them.
+- A block leaves at most 159 cycles after codeword 0 of its period's frame
+  has its second beat transferred, and at full input rate at least 30 cycles
+  before the next frame begins (interface specification, Payload output).
+  Corrections that are still queued when a group retires are dropped, so a
+  heavy outer load can leave correctable errors that release 1.3 would have
+  corrected.
 
-``make eco-views`` writes release 1.1's views into
-``build/kosrae_fec_eco/views`` from the ECO's final database, with the same
-scripts as release 1.0's. Against release 1.0's views:
-
-=========================  ==================================================================
-view                       1.1 against 1.0
-=========================  ==================================================================
-``kosrae_fec.lef``         byte-identical
-``scan_chains.txt``        byte-identical: the ECO keeps every flip-flop and chain
-``kosrae_fec.gds``         changed: the configuration link's new cells and the rerouted wires
-``kosrae_fec.v``           changed: 641 cells removed and 766 added, all of them in the
-                           next-state logic of the counters and of two bits of the held
-                           read word
-``kosrae_fec.spef``        changed with the wiring
-``kosrae_fec_ss.lib``,     changed: each arc is characterized again from the new netlist
-``kosrae_fec_ff.lib``      and parasitics
-``kosrae_fec.sdc``,        changed only in the register that ``-reference_pin`` names: the
-``kosrae_fec_shift.sdc``   register nearest the mean clock arrival is another bit of the same
-                           bank entry, since the arrivals moved by a fraction of a picosecond
-=========================  ==================================================================
-
-A chip that integrated release 1.0 takes release 1.1 by replacing the views,
-with no change of floorplan, bumps or routing over the block. Read back as
-below (``make eco-read-views``, on the views of the working build's ECO, which
-release run S19 rebuilt byte for byte), the two releases differ at the ports
-only in the outputs:
+Read back as below (``make read-views`` on the views of the working build,
+which the release run rebuilt byte for byte), against release 1.3's views:
 
 ===============================  =================  =================
-read-back at SS                  release 1.0        release 1.1
+read-back at SS                  release 1.3        release 2.0
 ===============================  =================  =================
-flat worst setup                 +44.73 ps          +14.93 ps
-flat worst hold (FF)             +14.32 ps          +14.32 ps
-view minimum period              844.31 ps          874.30 ps
-payload clock to output          485.8 to 691.0 ps  485.8 to 717.4 ps
-configuration clock to output    502.1 to 583.0 ps  502.1 to 599.4 ps
-payload output setup slack       +154.9 ps          +127.2 ps
-configuration output setup       +144.3 ps          +127.2 ps
+flat worst setup                 +22.98 ps          +31.64 ps
+flat worst hold (FF)             +6.34 ps           +7.34 ps
+view minimum period              866.14 ps          858.90 ps
+view insertion delay             not recorded       397.6 to 501.4 ps
+payload clock to output          478.4 to 724.2 ps  521.5 to 756.8 ps
+configuration clock to output    488.7 to 608.0 ps  543.6 to 703.4 ps
+payload output setup slack       +121.5 ps          +127.4 ps
+configuration output setup       +119.6 ps          +59.5 ps
 slack
+LLR input setup slack            +182.0 ps          +158.5 ps
 ===============================  =================  =================
 
-The flat worst setup is the counter increment that the ECO rebuilt (sign-off
-reads +23.1 ps). The outputs are slower because the reset register
-``rst_q2`` drives one more inverter, which feeds the reset of the new
-counter logic. Its output also gates every ready and valid output through
-the port-open signal, and the output slacks, counted from the reference
-register, stay above 127 ps. Timed on the routed netlists at SS, the worst
-path to ``cfg_out_valid`` starts at the link's ``out_valid`` register in
-release 1.0 and at ``rst_q2`` in release 1.1, whose first inverter takes
-56 ps there.
-
-Release 1.2
------------
-
-Release 1.2 changes the order of the scan chains and nothing else. The block
-is release 1.1's routed layout with the chains re-stitched by an ECO, so that
-each chain takes the flip-flops of one leaf of the clock tree in a row and goes
-from leaf to leaf in the tree's order. The buffers and inverters that the
-hold repair had put on the old hops between leaves are removed. The function,
-the ports, the outline, the pins and their order, the clock tree and the
-place of every cell that stays are release 1.1's.
-
-For the chip's scan the chains keep their ports, their lengths (1,242 or
-1,243), their first and last flip-flop and the inversion from ``scan_in`` to
-``scan_out``. The flip-flops between the ends are in a new order, and 9,910
-of the 19,882 sit at a position of the other parity, so that their output
-holds the complement of what release 1.1's list gives for them. Patterns
-written for release 1.1 must be written again from release 1.2's
-``scan_chains.txt``.
-
-``make scan-views`` writes release 1.2's views into
-``build/kosrae_fec_scan/views``. Against release 1.1's:
-
-=========================  ==================================================================
-view                       1.2 against 1.1
-=========================  ==================================================================
-``kosrae_fec.lef``         byte-identical
-``scan_chains.txt``        changed: the new order, with each flop's inversion
-``kosrae_fec.gds``         changed: the removed hop cells and the rerouted scan wires
-``kosrae_fec.v``           changed: 7,757 buffers and inverters removed, 44 buffers on long
-                           hops and 3 hold cells added, every scan input rewired
-``kosrae_fec.spef``        changed with the wiring
-``kosrae_fec_ss.lib``,     changed: each arc is characterized again from the new netlist
-``kosrae_fec_ff.lib``      and parasitics
-``kosrae_fec.sdc``,        changed only in the register that ``-reference_pin`` names
-``kosrae_fec_shift.sdc``
-=========================  ==================================================================
-
-Read back as below (``make scan-read-views`` on the working build's views),
-the ports' windows moved by up to 9 ps:
-
-===============================  =================  =================
-read-back at SS                  release 1.1        release 1.2
-===============================  =================  =================
-flat worst setup                 +14.93 ps          +14.97 ps
-flat worst hold (FF)             +14.32 ps          +6.34 ps
-view minimum period              874.30 ps          874.25 ps
-payload clock to output          485.8 to 717.4 ps  478.4 to 724.2 ps
-configuration clock to output    502.1 to 599.4 ps  488.7 to 608.0 ps
-payload output setup slack       +127.2 ps          +121.5 ps
-configuration output setup       +127.2 ps          +119.6 ps
-slack
-LLR input setup slack            +176.2 ps          +182.0 ps
-===============================  =================  =================
-
-The worst hold is now a padded scan input, which the ECO held to 6 ps on its
-own extraction. Each output flip-flop's output net was routed again with its
-new scan branch, and the outputs' clock to output rose by up to 9 ps. The
-mean clock arrival at SS, from which the port windows count, moved from 374.0
-to 374.6 ps on the project's own extraction.
-
-Release 1.3
------------
-
-Release 1.3 mends the transfer of group ``n-1`` and changes nothing at the
-ports that a correct stream of releases 1.0 to 1.2 would not show. An update
-of group ``n-1`` now waits until the transfer has written all 256 words,
-instead of until its own word is written (specification, Window schedule).
-The block is release 1.2's routed layout with an ECO that replaces the
-next-state logic of one nine-bit register of the syndrome store, the count of
-group ``n-1``'s words open to updates. ``ID`` still reads ``0x4B460002``, so
-software cannot tell release 1.3 from releases 1.1 and 1.2.
-
-In releases 1.0 to 1.2 a stream at full rate whose outer errors are all
-correctable, but dense in the rows that the decoders reach late, can make the
-transfer run into the next period, after which correct payload bits leave the
-block flipped. The testbench's ``dense`` case (303 to 381 errors a block, at
-most three in any component codeword) does this to release 1.1's RTL, whose
-transfers took 989 to 1,177 cycles and which sent 66 wrong payload bits in
-block 2 and more in later blocks. Release 1.3's transfers take 264 or 265
-cycles under any load. The workload at the highest error rate that the code
-corrects passes on every release.
-
-``make xfer-views`` writes release 1.3's views into
-``build/kosrae_fec_xfer/views``. Against release 1.2's:
-
-=========================  ==================================================================
-view                       1.3 against 1.2
-=========================  ==================================================================
-``kosrae_fec.lef``         byte-identical
-``scan_chains.txt``        byte-identical
-``kosrae_fec.sdc``,        byte-identical
-``kosrae_fec_shift.sdc``
-``kosrae_fec.gds``         changed: 35 cells removed and 331 added in the syndrome store
-``kosrae_fec.v``           changed: the same cells
-``kosrae_fec.spef``        changed with the wiring of 585 nets
-``kosrae_fec_ss.lib``,     changed: each arc is characterized again, and every port arc is
-``kosrae_fec_ff.lib``      within 0.01 ps of release 1.2's
-=========================  ==================================================================
-
-Read back as below (``make xfer-read-views`` on the working build's views):
-
-===============================  =================  =================
-read-back at SS                  release 1.2        release 1.3
-===============================  =================  =================
-flat worst setup                 +14.97 ps          +22.98 ps
-flat worst hold (FF)             +6.34 ps           +6.34 ps
-view minimum period              874.25 ps          866.14 ps
-payload clock to output          478.4 to 724.2 ps  478.4 to 724.2 ps
-configuration clock to output    488.7 to 608.0 ps  488.7 to 608.0 ps
-payload output setup slack       +121.5 ps          +121.5 ps
-configuration output setup       +119.6 ps          +119.6 ps
-slack
-LLR input setup slack            +182.0 ps          +182.0 ps
-===============================  =================  =================
-
-The new logic takes the reset and the restart from nets of their buffer trees
-inside the syndrome store, so the registers that drive the ports' ready and
-valid gates carry no new load. The worst flat setup endpoint is bit 31 of
-configuration counter 0 (+22.98 ps), where release 1.2's was bit 31 of counter
-2 (+14.97 ps). The change of that path was not traced to the nets that the
-router rerouted.
+The configuration outputs are slower because the port-open signal that gates
+``cfg_out_valid`` and ``cfg_in_ready`` comes from ``rst_q2`` through an
+inverter that synthesis shares with the syndrome store's reset, and
+``rst_q2`` sits on a late clock leaf (441 ps at SS against a mean of about
+414 ps). Flat timing at SS gives ``cfg_out_valid`` +16.9 ps against the
+480 ps budget of the configuration outputs.
 
 Views
 -----
@@ -256,8 +110,8 @@ runs in OpenSTA once for each corner. It reads the kit's cell libraries of that
 corner, times the routed netlist flat with its SPEF and the ``func`` SDC,
 then links a top with the block's Liberty view and times the ports from the
 same SDC, with the reference pin taken off and the delays moved by the
-reference register's arrival from the flat run. In the release run S18
-(commit 65ca145, layout R9) they printed:
+reference register's arrival from the flat run. On release 2.0's views
+(working build, @@FIGRUN@@'s layout) they printed:
 
 ============================  =============================================================
 read-back                     printed
@@ -268,23 +122,22 @@ abstract                      class BLOCK, 208.224 x 313.200 um, 313 inputs and 
                               shapes), M1 to M9 obstructed over the outline except three M7
                               gaps at 23.136 to 46.272, 92.544 to 115.680 and 161.952 to
                               185.088 um
-flat netlist, SS              104,483 instances, every loaded net annotated; worst setup
-                              +44.73 ps, worst hold +30.23 ps
-flat netlist, FF              worst setup +250.32 ps, worst hold +14.32 ps
-SS view                       minimum period 844.31 ps, insertion delay 356.84 to 470.42
-                              ps, clock to output 485.8 to 691.0 ps (payload) and 502.1 to
-                              583.0 ps (configuration link)
-FF view                       minimum period 568.51 ps, insertion delay 185.78 to 255.47
-                              ps, clock to output 249.7 to 354.5 ps and 259.1 to 303.0 ps
-port slacks with the views    SS setup at least +117.9 ps, FF hold at least +14.9 ps, within
-                              4 ps of the flat run's at every port group
+flat netlist, SS              97,306 instances, every loaded net annotated; worst setup
+                              +31.64 ps, worst hold +26.73 ps
+flat netlist, FF              worst setup +235.52 ps, worst hold +7.34 ps
+SS view                       minimum period 858.90 ps, insertion delay 397.63 to 501.37
+                              ps, clock to output 521.5 to 756.8 ps (payload) and 543.6 to
+                              703.4 ps (configuration link)
+FF view                       minimum period 587.23 ps, insertion delay 205.12 to 270.06
+                              ps, clock to output 266.9 to 391.3 ps and 278.6 to 353.8 ps
+port slacks with the views    SS setup at least +59.45 ps (configuration outputs), FF hold
+                              at least +16.51 ps (configuration inputs)
 ============================  =============================================================
 
 The flat run times without sign-off's own settings, so its worst setup
-(+44.73 ps) lies below sign-off's (+52.4 ps). Sixteen SRAM outputs that drive
-nothing (``rd_out[28]`` to ``rd_out[31]`` of the four syndrome SRAMs) have no
-parasitics. The SS view's minimum period is within 0.1 ps of 889 ps less the
-flat worst setup.
+differs from sign-off's (@@SETUP@@). Sixteen SRAM outputs that drive nothing
+(``rd_out[28]`` to ``rd_out[31]`` of the four syndrome SRAMs) have no
+parasitics.
 
 Placement
 ---------

@@ -1,17 +1,17 @@
 name,figure,value
 kosrae_fec,bench_cycles_per_codeword,2
-kosrae_fec,cell_area_um2,16040.3
+kosrae_fec,cell_area_um2,15457.1
 kosrae_fec,core_area_um2,62981.9
 kosrae_fec,die_area_um2,65215.8
 kosrae_fec,excepted_endpoints,0
 kosrae_fec,exceptions,3
-kosrae_fec,hold_slack_ns,0.014422
+kosrae_fec,hold_slack_ns,0.006444
 kosrae_fec,period_ns,0.889
-kosrae_fec,power_mw,119.128
-kosrae_fec,setup_slack_ns,0.052413
-kosrae_fec,synth_cells,85605
+kosrae_fec,power_mw,118.379
+kosrae_fec,setup_slack_ns,0.038076
+kosrae_fec,synth_cells,85875
 kosrae_fec,timed_endpoints,84250
-kosrae_fec,wire_length_um,987567
+kosrae_fec,wire_length_um,1.01861e+06
 kosrae_fec-eco,bench_cycles_per_codeword,2
 kosrae_fec-eco,cell_area_um2,16049.8
 kosrae_fec-eco,core_area_um2,62981.9
