@@ -111,7 +111,7 @@ corner, times the routed netlist flat with its SPEF and the ``func`` SDC,
 then links a top with the block's Liberty view and times the ports from the
 same SDC, with the reference pin taken off and the delays moved by the
 reference register's arrival from the flat run. On release 2.0's views
-(working build, @@FIGRUN@@'s layout) they printed:
+(layout R10b in the working build) they printed:
 
 ============================  =============================================================
 read-back                     printed
@@ -135,7 +135,7 @@ port slacks with the views    SS setup at least +59.45 ps (configuration outputs
 ============================  =============================================================
 
 The flat run times without sign-off's own settings, so its worst setup
-differs from sign-off's (@@SETUP@@). Sixteen SRAM outputs that drive nothing
+differs from sign-off's (+38.1 ps). Sixteen SRAM outputs that drive nothing
 (``rd_out[28]`` to ``rd_out[31]`` of the four syndrome SRAMs) have no
 parasitics.
 
@@ -187,26 +187,27 @@ VSS     17      x 4.112, 94.112 and 184.112 at y 56.6, 146.6 and
 The chip connects each landing area to its bump, and nothing else joins the
 block's grid. ``build/kosrae_fec/pdn/bumps.csv`` lists the sites.
 
-Sign-off's workload takes 119.1 mW at SS in layout R9. That figure counts the
-standard cells (36.0 mW), each SRAM's typical Liberty power (35.1 mW for the
-eleven, most of it the clock pin's energy) and each SRAM's estimate for one
-access per cycle (6 mW per 256x256 and 1.5 mW per 256x32 macro, 48 mW), so the
-SRAMs count 83.1 mW. The block's static drop from the landing straps to the
-rails is 1.00% of 0.63 V (6.31 mV) at that power and 1.25% (7.89 mV, VSS) at
-1.25 times it, against 3% per rail. Release 1.1 gives the same figures to
-the 0.01 mV (release run S19). ``runs/ir_map.png`` maps release 1.1's drop at
-1.25 times the power, rail by rail, with its scale and the note that it rests
-on the SRAM power estimates. The drop in the bumps and the package is not
-included, and every drop figure rests on the SRAM power estimates.
+Sign-off's workload takes 118.4 mW at SS in release 2.0 (recording run W7).
+That figure counts the standard cells (35.3 mW), each SRAM's typical Liberty
+power (35.1 mW for the eleven, most of it the clock pin's energy) and each
+SRAM's estimate for one access per cycle (6 mW per 256x256 and 1.5 mW per
+256x32 macro, 48 mW), so the SRAMs count 83.1 mW. The block's static drop
+from the landing straps to the rails is 1.01% of 0.63 V (6.33 mV, VSS) at
+that power and 1.26% (7.92 mV) at 1.25 times it, against 3% per rail.
+``runs/ir_map.png`` maps the drop at 1.25 times the power, rail by rail,
+with its scale and the note that it rests on the SRAM power estimates. The
+drop in the bumps and the package is not included, and every drop figure
+rests on the SRAM power estimates.
 
 Clock, reset and timing
 -----------------------
 
 ``clk`` carries ``core_clk`` (889 ps) in ``func`` and ``scan_clk`` (10 ns)
 in ``shift``. The block's tree takes ``clk`` at the south pin to every
-register and SRAM. In layout R9 the mean clock arrival at the registers is
-373.0 ps at SS, 260.8 ps at TT and 197.6 ps at FF (sign-off's figures), with
-41.1 ps of skew at SS, and the port registers lie within 13.3 ps of the mean.
+register and SRAM. In release 2.0 the mean clock arrival at the registers is
+412.0 ps at SS, 288.8 ps at TT and 218.7 ps at FF (sign-off's figures, run
+W7), with 30.4 ps of skew at SS, and the port registers lie within 10.8 ps
+of the mean.
 This is the insertion delay that the chip balances against. The Liberty
 views carry it in their arcs, so the chip either clocks the registers that
 face the block's ports at about that delay and times against the views'
@@ -215,8 +216,8 @@ SPEF.
 
 The port budgets hold at the block's pins and count from the mean clock
 arrival at the block's registers, not from the edge at ``clk``. Counted from
-the edge at ``clk``, the views miss by up to 314 ps of hold at the LLR inputs
-and 258 ps of setup at the configuration outputs at SS, which is the
+the edge at ``clk``, the views miss by up to 347 ps of hold at the LLR inputs
+and 381 ps of setup at the configuration outputs at SS, which is the
 insertion delay. With the chip's facing registers clocked at the block's mean
 arrival, the chip must deliver inputs and accept outputs within these windows:
 
@@ -283,8 +284,8 @@ reset of four cycles, no unknown control output and no unknown payload or
 response word: on the RTL, in a run of the workload case and in every run of
 the bench (``make check-xprop``), and on the placed and routed netlists
 (``make check-xprop-netlist``, which also runs the netlist with its
-flip-flops started from random known values). Record R9 gives the figures of
-the layout delivered.
+flip-flops started from random known values), and ``make signoff`` runs them
+on the final netlist of the layout delivered.
 
 Before commit 28f9a87 the clear XORed each entry with itself, which clears
 any known value but keeps an unknown one unknown: a four-state run of that
