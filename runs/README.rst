@@ -341,6 +341,19 @@ routing.
      - 0
      - 97,183 routed logic cells / 58%; 35 removed, 331 added
      - ``e3_transfer_eco.rst``
+   * - R10
+     - working tree on 18b0ce9 (R10a, pins placed freely; sign-off W6 in the working build); 30c55ac (R10b,
+       release 1.0's pins; recording run W7 and release run S21)
+     - GDS; W6: 29 passed, ``record`` failed on release 1.0's figures; W7 (recording run of R10b):
+       SIGNOFF PASS; S21 (``make signoff`` from a clean checkout of a40122b): R10b rebuilt byte for
+       byte, SIGNOFF PASS at the release bars, every own check passing
+     - +55.7 (R10a, W6); +38.1 (R10b, W7 and S21)
+     - 0
+     - +4.5 (R10a, W6); +6.4 (R10b, W7 and S21)
+     - 4 in the re-stitch's incremental global route, settled in the same call
+     - 0
+     - 96,976 (R10a) and 97,295 (R10b) routed logic cells / 58%
+     - ``r10_boundary.rst``
 
 Runs of the bench alone build no layout and stand outside the table. Q1
 (commit d3226de, ``q1_queued_pause.rst``) ran sign-off's lock, design, bench,
