@@ -148,7 +148,7 @@ counterexamples.
 
 
 Release run S21 ran ``make signoff`` in a clean clone of commit a40122b,
-with ``../shared`` beside it and a build folder that started empty. The flow
+with the locked limits beside it and a build folder that started empty. The flow
 rebuilt R10b byte for byte (final DEF ``63381f77``; every view but the GDS
 byte-identical to W7's, the GDS of the same size and differing in 1,512
 bytes from byte 18 on, where its records carry their write dates, its
