@@ -262,7 +262,8 @@ ci:
 	$(MAKE) check-vt
 
 # every stage from the RTL to GDS and views, sign-off at the release bars and the project's own checks
-signoff: all
+# (the model checker first, installed when it is missing, so that a machine without it stops at once)
+signoff: model-tools all
 	signoff run $(CONFIG) --release $(SIGNOFF_FLAGS) || true
 	scripts/verdicts.sh $(BUILD)
 

@@ -13,8 +13,16 @@ SYNDROME_DRIFT = every stored syndrome follows the hard decisions
 
 all: messages pipeline pipeline-static
 
+# rumur comes from the Debian package of that name, installed here when it is missing (as root, or
+# through sudo without a password)
 tools:
-	@command -v rumur >/dev/null || { echo "rumur is not installed (apt-get install -y rumur)"; exit 1; }
+	@command -v rumur >/dev/null || { \
+	  echo "rumur is not installed: apt-get install -y rumur"; \
+	  if [ "$$(id -u)" = 0 ]; then sudo=; elif sudo -n true 2>/dev/null; then sudo=sudo; else sudo=none; fi; \
+	  [ "$$sudo" != none ] && $$sudo apt-get update -qq && \
+	    DEBIAN_FRONTEND=noninteractive $$sudo apt-get install -y -qq rumur > /dev/null 2>&1 || true; }
+	@command -v rumur >/dev/null || { echo "rumur is not installed and could not be installed"; exit 1; }
+	@command -v $(CC) >/dev/null || { echo "$(CC), which compiles rumur's output, is not installed"; exit 1; }
 
 # build NAME from MODEL with constant overrides: $(call build,NAME,MODEL,OVERRIDES,RUMUR_FLAGS)
 define build
