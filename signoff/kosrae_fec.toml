@@ -103,6 +103,11 @@ patch = "tests/faults/period_check_restart.patch"
 fails = "bench"
 
 [[fault]]
+name = "stray_beats_taken"
+patch = "tests/faults/stray_beats_taken.patch"
+fails = "bench"
+
+[[fault]]
 name = "chain_list_stale"
 build = "cp build/kosrae_fec/place/scan_chains.txt build/kosrae_fec/final/scan_chains.txt"
 needs = ["build/kosrae_fec/final/kosrae_fec.v", "build/kosrae_fec/final/scan_chains.txt",

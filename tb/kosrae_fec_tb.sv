@@ -1505,6 +1505,10 @@ module kosrae_fec_tb;
     watchdog_cycles = cycle + 17 * FRAME_BEATS + 4000;
     initial_reset();
 
+    // the rest of a frame that began before reset, five beats without llr_sof: the interface drops
+    // beats before the first llr_sof after reset with no error, so FRAME_ERRORS stays at 1 below
+    for (int b = 0; b < 5; b++) drive_beat(1, 600 + b, 1'b0);
+
     // one short frame first, so that FRAME_ERRORS is not at its reset value
     for (int b = 0; b < 3; b++) drive_beat(1, b, 1'b0);
     chain_restart(0, 1, 0);
