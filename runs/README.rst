@@ -346,10 +346,11 @@ routing.
        release 1.0's pins; recording run W7 and release run S21)
      - GDS; W6: 29 passed, ``record`` failed on release 1.0's figures; W7 (recording run of R10b):
        SIGNOFF PASS; S21 (``make signoff`` from a clean checkout of a40122b): R10b rebuilt byte for
-       byte, SIGNOFF PASS at the release bars, every own check passing
-     - +55.7 (R10a, W6); +38.1 (R10b, W7 and S21)
+       byte, SIGNOFF PASS at the release bars, every own check passing; S22 (``make signoff`` from a
+       clean checkout of 3251959, release 2.0.1, ``s22_release.rst``): the same
+     - +55.7 (R10a, W6); +38.1 (R10b, W7, S21 and S22)
      - 0
-     - +4.5 (R10a, W6); +6.4 (R10b, W7 and S21)
+     - +4.5 (R10a, W6); +6.4 (R10b, W7, S21 and S22)
      - 4 in the re-stitch's incremental global route, settled in the same call
      - 0
      - 96,976 (R10a) and 97,295 (R10b) routed logic cells / 58%
